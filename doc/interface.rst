@@ -355,14 +355,18 @@ figure                            goal    measured as
                                           reached its steady length.
 ``FIGURE emit_latency_cycles``    ≤ 10    Run ``test=latency``. The largest number
                                           of cycles from the edge that accepts an
-                                          update to a clean slot while the block
-                                          is idle (no update in flight, list and
-                                          window empty, ``EMIT_EN`` = 1, credit
-                                          available) to the edge that raises
-                                          ``rec_valid`` for its record, with
-                                          updates to the same bank following it.
+                                          update to a clean slot to the edge that
+                                          raises ``rec_valid`` for its record. The
+                                          update is accepted while the list and
+                                          window are empty, ``EMIT_EN`` = 1 and
+                                          ``LIMIT`` − ``OUTSTANDING`` is greater
+                                          than the number of updates in flight
+                                          ahead of it. Updates in flight may be
+                                          ahead of it, in its bank or others, and
+                                          updates to its bank may follow it.
 ================================  ======  ==========================================
 
-The design gives a latency of 6 or 7 cycles in that case, whatever traffic
-follows. The expected throughput is derived in the Tern-CFL specification,
+The design gives 6 cycles with nothing in flight and at most 9 with updates to
+the same bank ahead, whatever traffic follows. The worst case and the
+expected throughput are derived in the Tern-CFL specification, Latency and
 Throughput.

@@ -230,7 +230,9 @@ behind later updates to its bank (review finding R2).
 A later write to the slot, including one on the edge at which a deferred
 entry loads from WB, finds the flag clear and is pushed or takes the fast
 path itself. The deferred entry still receives the value written on its own
-write edge, and the later write gives a further record.
+write edge, and the later write gives a further record. The fast path neither
+sets nor clears a flag, and the load from WB reads no bank, so the rule that
+a read and a write of one slot never meet on one edge holds here too.
 
 Credit
 ~~~~~~
@@ -280,9 +282,15 @@ every flop can become a scan flop. The clocks run during reset. With
 ``test_mode`` = 1 each synchronizer is bypassed and the domain reset follows
 its pin, so that ATPG controls reset.
 
-Every clock gate ORs its domain's synchronous reset into its enable. Without
-this a gated counter or dirty flag would keep its value through reset,
-because its enable stays low while ``upd_ready`` is low (review finding R6).
+Every clock gate ORs into its enable the synchronous reset of the flops
+behind it. Without this a gated counter or dirty flag would keep its value
+through reset, because its enable stays low while ``upd_ready`` is low
+(review finding R6). The read-data hold of ``cfl_regs`` is clocked by ``clk``
+but reset by ``rst_reg_n`` synchronized into ``clk``, so its gate takes that
+reset and not the one from ``rst_n``. With the ``rst_n`` reset, the gate
+would open during a ``clk`` reset and load the read multiplexer, which then
+shows cleared counters, while the acknowledge of a read is still crossing
+(review finding R10).
 
 ``rst_n`` alone
    Slots, flags, list, window, credits and counters are cleared, the
@@ -344,8 +352,14 @@ misses the goal of 0.75 once emits take banks. ``SLOTS`` therefore stays at
 Latency
 -------
 
-For an update to a clean slot accepted at edge 0 while the list is empty,
-credit is available and ``EMIT_EN`` = 1:
+The latency goal applies to an update to a clean slot that is accepted while
+the list and the window are empty, ``EMIT_EN`` = 1 and ``LIMIT`` −
+``OUTSTANDING`` is greater than the number of updates ahead of it in the
+block. Every update ahead of it then takes the fast path as well, nothing is
+pushed and no bank is read for the emit, so only the slot writes of updates
+ahead in its own bank can delay it. If updates ahead take the last credits,
+its record waits for a return like any other, and the receiver sets its
+latency. With nothing ahead:
 
 ==========  ================================================================
 edge        event
@@ -359,12 +373,35 @@ edge        event
 6           ``rec_*`` loaded, ``rec_valid`` high
 ==========  ================================================================
 
-If the window's write port is loading at edge 5 the entry loads from WB at
-edge 6 and ``rec_valid`` rises at edge 7, so the latency is 6 or 7 cycles
-whatever traffic follows, against a goal of 10. Through the list it would be
+A read granted at edge ``t`` writes at ``t`` + 3, so at most three updates
+ahead in the same bank (those in RD, MG and WR) can hold the bank when the
+read is due. In a stream to one bank, reads come in groups of three on
+consecutive edges, each group followed by its three writes. An update accepted
+at edge 0 behind such a group finds the writes on edges 2, 3 and 4, reads at
+5, writes at 8 and raises ``rec_valid`` at 9. The ready rule keeps at most two
+updates in the skid buffer, so an update waits for one group of writes at
+most, and the worst case is 9 cycles. Updates that follow it cannot delay it,
+because the record needs no bank read (review finding R2).
+
+Outside this case, an update can be written while the window's write port
+loads the data of an entry read from the list on the edge before. Its entry
+then loads from WB, its record leaves after that entry's, and it takes 7
+cycles with nothing ahead of it.
+
+The 10-cycle goal leaves one cycle. A register stage between the IS read and
+the slot write lengthens the read-to-write distance to 4 edges, so four
+updates ahead can hold the bank and the stage costs 2 cycles (11). A stage
+anywhere else on the path, before IS or between the slot write and the
+``rec_*`` flops, costs 1 cycle (10). At most one such stage may be added, and
+none between read and write (review finding R11).
+
+The bank model of the reference model gives the same worst case of 9 cycles
+over every sequence of up to six updates in three banks, with gaps, and in
+random traffic that meets the conditions above. The testbench's run
+``test=latency`` measures the last update of bursts to one bank as well as
+single updates with traffic behind them. Through the list the latency would be
 8 cycles when idle (push at 5, pop and read at 6, data at 7, record at 8),
-and up to 15 with updates to the same bank following. The three spare cycles
-are kept for retiming stages.
+and up to 15 with updates to the same bank following.
 
 Floorplan
 ---------

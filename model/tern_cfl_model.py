@@ -179,7 +179,9 @@ class BankModel:
 
     A read granted to IS at edge e writes its bank at edge e + 3. An emit
     read at edge e loads the window at e + 1, and the record leaves at e + 2
-    at the earliest. Records leave in order, one an edge.
+    at the earliest. Records leave in order, one an edge. For each record,
+    latencies holds the acceptance edge of the update that dirtied the slot,
+    the edges from there to the edge that raises rec_valid, and the path.
     """
 
     def __init__(self, window=4, limit=255, return_delay=8, starve=4):
@@ -199,6 +201,8 @@ class BankModel:
         self.records = 0
         self.ready = True
         self.edge = 0
+        self.first_accept = {}
+        self.latencies = []
 
     def step(self, offer):
         """One clk edge. offer is an index or None. Returns True if accepted."""
@@ -213,9 +217,10 @@ class BankModel:
 
         # record leaves the window in order
         if self.window and self.window[0]["data"] is not None and self.window[0]["data"] < edge:
-            self.window.popleft()
+            entry = self.window.popleft()
             self.records += 1
             self.returns.append(edge + self.return_delay)
+            self.latencies.append((entry["accept"], edge - entry["accept"], entry["path"]))
 
         # credit returns
         while self.returns and self.returns[0] <= edge:
@@ -224,12 +229,14 @@ class BankModel:
 
         # pop, readable on its own edge
         if list_before and free_before and credit_before:
-            self.window.append({"index": self.order.popleft(), "read": None, "data": None, "wait": 0})
+            index = self.order.popleft()
+            self.window.append({"index": index, "read": None, "data": None, "wait": 0,
+                                "accept": self.first_accept.pop(index), "path": "list"})
             self.outstanding += 1
 
         # bank arbitration: write, starved emit read, IS read, other emit read
         write = self.writes.pop(edge, None)
-        busy = set() if write is None else {bank_of(write)}
+        busy = set() if write is None else {bank_of(write[0])}
         waiting = [entry for entry in self.window if entry["read"] is None]
         emit_read = None
         for entry in waiting:
@@ -238,9 +245,9 @@ class BankModel:
                 break
         if emit_read is not None:
             busy.add(bank_of(emit_read["index"]))
-        granted = self.stage_is is not None and bank_of(self.stage_is) not in busy
+        granted = self.stage_is is not None and bank_of(self.stage_is[0]) not in busy
         if granted:
-            busy.add(bank_of(self.stage_is))
+            busy.add(bank_of(self.stage_is[0]))
             self.writes[edge + 3] = self.stage_is
         if emit_read is None:
             for entry in waiting:
@@ -256,21 +263,27 @@ class BankModel:
                 entry["wait"] += 1
 
         # write: conflate, fast path or push
+        # The fast path takes its data from WB one edge late when the window's
+        # write port loads read data, or an earlier deferred entry, on this edge.
         if write is not None:
+            write, accept = write
+            port_busy = any(entry["data"] == edge for entry in self.window)
             if write in self.dirty:
                 pass
             elif not list_before and not waiting_before and free_before and credit_before:
-                self.window.append({"index": write, "read": edge, "data": edge, "wait": 0})
+                self.window.append({"index": write, "read": edge, "data": edge + int(port_busy), "wait": 0,
+                                    "accept": accept, "path": "deferred" if port_busy else "fast"})
                 self.outstanding += 1
             else:
                 self.dirty.add(write)
                 self.order.append(write)
+                self.first_accept[write] = accept
 
         # skid and IS
         if granted:
             self.stage_is = None
         if self.stage_is is None and self.skid and self.skid[0][1] < edge:
-            self.stage_is = self.skid.popleft()[0]
+            self.stage_is = self.skid.popleft()
         if accepted:
             self.skid.append((offer, edge))
             self.accepted += 1

@@ -1,3 +1,4 @@
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -153,6 +154,96 @@ def test_bank_model_one_bank_halves_rate():
     model = BankModel(limit=0)
     accepted = sum(model.step(17) for _ in range(4000))
     assert accepted / 4000 == pytest.approx(0.5, abs=0.01)
+
+
+class WatchedBankModel(BankModel):
+    """Bank model that notes, for each accepted update, whether the latency goal applies to it."""
+
+    def __init__(self, **options):
+        super().__init__(**options)
+        self.in_scope = {}
+
+    def step(self, offer):
+        edge = self.edge
+        ahead = len(self.skid) + int(self.stage_is is not None) + len(self.writes)
+        idle = not self.order and not self.window
+        credit = self.limit - self.outstanding > ahead
+        accepted = super().step(offer)
+        if accepted:
+            self.in_scope[edge] = idle and credit
+        return accepted
+
+
+def run_updates(updates, limit=255, return_delay=8):
+    """Feed (bank, gap) pairs, each to a slot of its bank not used before."""
+    model = WatchedBankModel(limit=limit, return_delay=return_delay)
+    used = [0] * 4
+    for bank, gap in updates:
+        for _ in range(gap):
+            model.step(None)
+        index = bank * 256 + used[bank] % 256
+        used[bank] += 1
+        while not model.step(index):
+            pass
+    for _ in range(2000):
+        if model.records == len(updates):
+            break
+        model.step(None)
+    assert model.records == len(updates)
+    return model
+
+
+def test_bank_model_idle_latency():
+    model = run_updates([(2, 0)])
+    assert [(latency, path) for _, latency, path in model.latencies] == [(6, "fast")]
+
+
+def test_bank_model_one_bank_stream_latency():
+    model = run_updates([(0, 0)] * 12)
+    latencies = [latency for _, latency, _ in model.latencies]
+    assert latencies[:4] == [6, 6, 6, 9]
+    assert max(latencies) == 9
+    assert all(path == "fast" for _, _, path in model.latencies)
+
+
+def test_bank_model_fast_path_deferred_behind_an_emit_read():
+    # two records hold both credits, so the third update is pushed and read
+    # as credit returns, and the fourth is written while its data loads
+    model = run_updates([(1, 0), (1, 0), (3, 1), (0, 1)], limit=2, return_delay=2)
+    assert [(latency, path) for _, latency, path in model.latencies] == [
+        (6, "fast"), (6, "fast"), (8, "list"), (7, "deferred")]
+
+
+def test_bank_model_latency_bound_over_short_sequences():
+    worst = 0
+    for length in range(1, 7):
+        for banks in itertools.product(range(3), repeat=length):
+            for gaps in itertools.product((0, 1), repeat=min(length, 3)):
+                updates = list(zip(banks, list(gaps) + [0] * (length - len(gaps))))
+                model = run_updates(updates)
+                for _, latency, path in model.latencies:
+                    assert path == "fast"
+                    worst = max(worst, latency)
+    assert worst == 9
+
+
+def test_bank_model_latency_bound_with_limited_credit():
+    rng = random.Random(5)
+    counted = 0
+    paths = set()
+    for _ in range(1500):
+        updates = [(rng.choice((0, 0, 0, 1, 2, 3)), rng.choice((0, 0, 0, 1, 2, 5)))
+                   for _ in range(rng.randrange(5, 40))]
+        model = run_updates(updates, limit=rng.choice((1, 2, 3, 4, 8, 255)), return_delay=rng.randrange(1, 12))
+        for accept, latency, path in model.latencies:
+            paths.add(path)
+            assert latency >= (7 if path == "deferred" else 6)
+            if model.in_scope[accept]:
+                counted += 1
+                assert path == "fast"
+                assert latency <= 9
+    assert counted > 5000
+    assert paths == {"fast", "deferred", "list"}
 
 
 @pytest.mark.parametrize("name,seed,count,kind", make_vectors.STREAMS)
