@@ -41,8 +41,9 @@ and is updated as the tests land.
        taken from WR (or WB one edge later) with no bank read, and the slot
        is not pushed. Latency is 6 or 7 cycles.
      - Run ``test=latency``: 96 probes with same-bank traffic behind, and
-       the write port loading on the write edge. Goal
-       ``bench_emit_latency_cycles``, measured at 7.
+       the write port loading on the write edge, worst 7 cycles. Goal
+       ``bench_emit_latency_cycles``, measured at 9 with updates ahead (see
+       R11).
    * - R3
      - ``SLOTS`` = 768 with bank = index[1:0] sends slot 3 to a missing bank.
        Any three-bank map stalls a read with probability 1/3, giving 0.75
@@ -81,7 +82,8 @@ and is updated as the tests land.
        ``rst_n``, because ``upd_ready`` is low and the gate never opens. Dirty
        flags gated the same way survive while the list resets.
      - high
-     - Every clock gate ORs its domain's synchronous reset into its enable.
+     - Every clock gate ORs its domain's synchronous reset into its enable
+       (narrowed by R10 to the reset of the flops behind the gate).
      - Run ``test=reset_clk``: counters, flags and list after ``rst_n`` in
        mid-traffic. Four-state simulation of the RTL after reset
        (``make check-reset-rtl``). The same simulation of a netlist is not
@@ -128,3 +130,57 @@ path estimates for the merge loop, the macro read, the write fan-out and the
 ports, the distance from the trunk to the north macro clocks, static IR drop
 with an M8 and M9 mesh and bumps at 50 um, and the scan cells (``SDFH`` with
 ``QN`` only, ICG test enable, ``DLL`` lockup latch).
+
+Second review
+-------------
+
+After the first full pass the plan was read again against the requirements,
+and three cases were reported without a run. Two held for the plan and are
+entered below. The third described a slot written on the edge at which its
+deferred fast-path record loads from WB, which would be lost if the fast path
+set the flag and the WB load cleared it. The plan's
+fast path neither sets nor clears the flag, and the WB load reads no bank, so
+that write is pushed or takes the fast path itself. Run ``test=latency``
+checks it in every bank, with and without a credit left for the second write:
+both records of the slot leave on the edges that the specification gives,
+and one more write gives one more record. In a copy of the RTL in which the
+fast path sets the flag (in the flag, its clock gate's enable and the flag
+read ahead for WR), the case fails in both variants. The dirty list model
+also covers the deferred entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - The plan ORs each domain's reset into every clock gate of that
+       domain, and the read-data hold is a gated ``clk`` register reset by
+       ``rst_reg_n``. A ``clk`` reset while the acknowledge of a counter read
+       crosses would open the gate and load the cleared counter, so the
+       read returns 0 with a valid acknowledge.
+     - high
+     - Each gate ORs in the reset of the flops behind it. The read-data hold
+       takes ``rst_reg_n`` synchronized into ``clk``, as the RTL already did.
+       Only the plan's wording changed.
+     - Run ``test=reset_clk``: ``rst_n`` asserted 0 to 25 ``clk`` cycles after
+       the request of a counter read. With the gate given the ``rst_n``
+       reset in a copy of the RTL, the run fails at 8 to 12 cycles.
+   * - R11
+     - The plan kept three of the ten cycles for retiming stages, judged from
+       an idle block. With three updates to the same bank ahead, an update
+       reads three edges late and its record rises at 9 cycles. A stage
+       between read and write lets four updates hold the bank, which gives
+       11.
+     - medium
+     - The plan states the worst case of 9 cycles and its conditions, and
+       allows one added stage outside the read-to-write span and none
+       inside it.
+     - Bank model of the reference model: worst case 9 over every sequence of
+       up to six updates in three banks. Run ``test=latency``: 383 updates in
+       bursts to one bank measured, worst 9, against a bound of 9 that the
+       run also requires to be reached. With the bound at 8, the run fails.

@@ -398,8 +398,9 @@ none between read and write (review finding R11).
 The bank model of the reference model gives the same worst case of 9 cycles
 over every sequence of up to six updates in three banks, with gaps, and in
 random traffic that meets the conditions above. The testbench's run
-``test=latency`` measures the last update of bursts to one bank as well as
-single updates with traffic behind them. Through the list the latency would be
+``test=latency`` measures every update of bursts of 1 to 10 updates to one
+bank, and of short bursts with gaps, as well as single updates with traffic
+behind them. Through the list the latency would be
 8 cycles when idle (push at 5, pop and read at 6, data at 7, record at 8),
 and up to 15 with updates to the same bank following.
 
