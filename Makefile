@@ -1,15 +1,31 @@
 BLOCK ?= tern_cfl
-BUILD_DIR ?= build/$(BLOCK)
 THREADS ?= 8
 DESIGN ?= design.json
-export BLOCK BUILD_DIR THREADS
+
+# revisions
+# Revision B lays out the scan netlist of the base revision again in its own
+# outline. It has its own build folder and sign-off configuration, and its
+# floorplan waits for the base revision's placement, which writes that
+# netlist.
+REVISION ?= base
+BASE_DIR := build/$(BLOCK)
+ifeq ($(REVISION),base)
+CONFIG_NAME := $(BLOCK)
+else
+CONFIG_NAME := $(BLOCK)_$(REVISION)
+START_NETLIST := $(BASE_DIR)/3_scan.v
+export START_NETLIST
+endif
+BUILD_DIR ?= build/$(CONFIG_NAME)
+CONFIG := signoff/$(CONFIG_NAME).toml
+export BLOCK BUILD_DIR THREADS REVISION
 export TMPDIR := /tmp
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -51,21 +67,27 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # floorplan, power grid and scan swap
 PNR := tools/pnr.sh
-INPUTS_floorplan = $(BUILD_DIR)/1_synth.v $(SDC_FILES) $(PLACE_FLOW_FILES) $(PNR)
+PNR_FILES := $(PNR) $(wildcard tools/keep_logic.tcl)
+INPUTS_floorplan = $(or $(START_NETLIST),$(BUILD_DIR)/1_synth.v) $(SDC_FILES) $(PLACE_FLOW_FILES) $(PNR_FILES)
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(PNR) floorplan
+
+ifdef START_NETLIST
+$(START_NETLIST): FORCE
+	env -u START_NETLIST $(MAKE) --no-print-directory REVISION=base BUILD_DIR=$(BASE_DIR) place
+endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # global placement, scan stitching and detailed placement
-INPUTS_place = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(PLACE_FLOW_FILES) $(PNR)
+INPUTS_place = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) $(PLACE_FLOW_FILES) $(PNR_FILES)
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha256
 	$(PNR) place
 
 place: $(BUILD_DIR)/3_place.odb
 
 # clock trees and repair at both corners
-INPUTS_cts = $(BUILD_DIR)/3_place.odb $(SDC_FILES) $(STAGE_COMMON) $(CTS_FILES) $(PNR)
+INPUTS_cts = $(BUILD_DIR)/3_place.odb $(SDC_FILES) $(STAGE_COMMON) $(CTS_FILES) $(PNR_FILES)
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(PNR) cts
 
@@ -73,14 +95,14 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 # global route, repair, detailed route
 ROUTE_HOOKS := $(wildcard tools/*route*.tcl)
-INPUTS_route = $(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(STAGE_COMMON) $(ROUTE_FILES) $(ROUTE_HOOKS) $(PNR)
+INPUTS_route = $(BUILD_DIR)/4_cts.odb $(SDC_FILES) $(STAGE_COMMON) $(ROUTE_FILES) $(ROUTE_HOOKS) $(PNR_FILES)
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha256
 	$(PNR) route
 
 route: $(BUILD_DIR)/5_route.odb
 
 # fill, final database and DEF, parasitics and reports
-INPUTS_final = $(BUILD_DIR)/5_route.odb $(SDC_FILES) $(STAGE_COMMON) $(FINAL_FILES) $(PNR)
+INPUTS_final = $(BUILD_DIR)/5_route.odb $(SDC_FILES) $(STAGE_COMMON) $(FINAL_FILES) $(PNR_FILES)
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha256
 	$(PNR) finish
 
@@ -102,7 +124,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 gds: $(BUILD_DIR)/6_final.gds
 
 # feed points of the grid at the bump sites over the block, for sign-off
-POWER_SOURCES := signoff/$(BLOCK)_power.toml
+POWER_SOURCES := signoff/$(CONFIG_NAME)_power.toml
 $(POWER_SOURCES): $(BUILD_DIR)/6_final.def flow/lib/power_sources.py
 	python3 flow/lib/power_sources.py $< $@
 
@@ -134,10 +156,13 @@ model:
 	model/murphi/run.sh
 
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+	signoff run $(CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+
+# Revision B is also held to the base revision's pins and macros.
+FLOORPLAN_ARGS = --revision $(REVISION) $(if $(START_NETLIST),--base $(BASE_DIR)/3_place.def)
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def $(FLOORPLAN_ARGS)
 
 # own checks
 # Each check runs on the layout of OWN_STAGE and writes one line with its
@@ -164,6 +189,10 @@ printf '%-14s %s  %-16s %s\n' $(1) $$status $(notdir $(2)) "$$summary" | tee $(O
 test $$status = PASS
 endef
 
+# A later revision keeps the base revision's chains.
+ifdef START_NETLIST
+SCAN_CHAIN_FILE := $(BASE_DIR)/reports/place.scan_chains.tsv
+endif
 include tools/checks.mk
 
 check-cells:
@@ -193,7 +222,7 @@ check-clock:
 # utilization as sign-off counts it, with the rest of the floorplan check
 check-floorplan-final:
 	$(call own_check,floorplan,$(OWN_DEF),\
-	  $(call need,$(OWN_DEF)) && python3 scripts/check_floorplan.py $(OWN_DEF) --final \
+	  $(call need,$(OWN_DEF)) && python3 scripts/check_floorplan.py $(OWN_DEF) --final $(FLOORPLAN_ARGS) \
 	  | awk '{ print } /utilization: / { sub(/^.*utilization: /, ""); figure = $$0 } \
 	    /^floorplan check: / { verdict = $$0 } END { print "summary: utilization " figure "; " verdict }')
 
@@ -216,10 +245,14 @@ test:
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
-	signoff run signoff/$(BLOCK).toml --only $(CI_CHECKS) --out build/signoff_ci
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
+
+# Revision B to placement, with its floorplan check against the base
+check-floorplan-revb:
+	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
 # Every step runs, and the last line counts them.
-CI_STEPS := test signoff-ci place equiv early check-floorplan
+CI_STEPS := test signoff-ci place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -231,11 +264,11 @@ ci:
 
 # The whole sign-off: every stage to GDS, the sign-off command, then the
 # project's own checks, which run whatever the command's verdict.
-SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+SIGNOFF_OUT ?= build/signoff/$(CONFIG_NAME)
 SIGNOFF_ARGS ?=
 signoff: gds $(POWER_SOURCES) $(BUILD_DIR)/6_final.v
 	$(MAKE) --no-print-directory picture STAGE=6_final
-	status=0; signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

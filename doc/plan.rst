@@ -462,7 +462,7 @@ rotated.
 Middle band
 ~~~~~~~~~~~
 
-The band between the rows (``y`` = 84 to 211 um, 127 um tall) holds the logic
+The band between the rows (``y`` = 85.1 to 207.6 um, 122.5 um tall) holds the logic
 in data-flow order. The skid buffer is at the west edge, the issue and merge
 stages at the centre between the four bank channels, the dirty list and the
 two next-pointer macros (R0, pins facing west) east of centre, and the window
@@ -491,13 +491,23 @@ Revision B
 
 The north edge moves south by H × (1 − U/48%), with H the base core height and
 U the base utilization measured at sign-off. With H = 290.52 um and U = 44%
-the move is 290.52 × (1 − 44/48) = 24.2 um, about 24 um once rounded down to
-whole rows. The north macro row and the register pins move down with the edge, and
-the middle band becomes 84 to about 182 um, still above the 176 um pin band.
-West, east and south pins keep their coordinates and order, and the register
-pins keep their order. Revision B starts from the base revision's
-scan-stitched netlist, which is not resynthesized. Placement, clock tree and
-routing are redone with the same scripts.
+the move is 290.52 × (1 − 44/48) = 24.2 um. The strip is 88 rows (23.76 um),
+the multiple of eight rows nearest to that, so that the north macros' M4 pins
+stay on their tracks. The core becomes 224.856 by 266.76 um inside a die of
+227.016 by 268.92 um, and the same cells fill 47.9% of it. The north macro
+row and the register pins move down with the edge, and the middle band
+becomes ``y`` = 85.1 to 183.8 um, still above the 176 um pin band. West, east
+and south pins keep their coordinates and order, and the register pins keep
+their order.
+
+Revision B starts from the base revision's scan-stitched netlist, which is
+not resynthesized. The base revision's placement writes it after the chains
+are stitched and before any repair, and Revision B's floorplan reads it in
+place of the synthesized netlist, with no scan swap or stitching. Placement,
+clock tree and routing are then redone with the same scripts, whose repairs
+here only size and buffer cells, and swap no pins and rebuild no logic.
+Revision B is signed off with the same limits and its own configuration,
+which holds its netlist to that scan netlist.
 
 Clocking
 --------

@@ -61,13 +61,74 @@ def lef_files():
     return files
 
 
-def check_outline(design, report):
+def check_outline(design, report, base=None):
     x0, y0, x1, y1 = design.core()
+    if base is not None:
+        check_strip(design, base, report)
+        return
     width = x1 - x0
     height = y1 - y0
     ratio = height / width
     report.check(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE, "outline",
                  f"core {width:.2f} x {height:.2f} um, height/width {ratio:.3f} (target {ASPECT_RATIO})")
+
+
+# A later revision gives the north neighbour a strip: the core keeps its
+# west, south and east edges, and the north edge moves south.
+def check_strip(design, base, report):
+    x0, y0, x1, y1 = design.core()
+    bx0, by0, bx1, by1 = base.core()
+    kept = all(abs(a - b) < 0.001 for a, b in ((x0, bx0), (y0, by0), (x1, bx1)))
+    strip = by1 - y1
+    report.check(kept and strip > 0, "outline",
+                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, north edge {strip:.2f} um south of the base revision's, "
+                 f"other edges {'kept' if kept else 'moved'}")
+
+
+def check_base_pins(design, base, report):
+    moved = []
+    reordered = []
+    for edge in ("west", "east", "south", "north"):
+        names = sorted((p for p in base.pins.values() if p.use not in ("POWER", "GROUND")
+                        and edge_of(base, p) == edge), key=lambda p: (p.x, p.y))
+        for pin in names:
+            if pin.name not in design.pins:
+                moved.append(f"{pin.name} missing")
+                continue
+            new = design.pins[pin.name]
+            same_x = abs(new.x - pin.x) < 0.001
+            same_y = abs(new.y - pin.y) < 0.001
+            if edge == "north":
+                if not same_x or edge_of(design, new) != "north":
+                    moved.append(f"{pin.name} off the north edge or moved along it")
+            elif not (same_x and same_y):
+                moved.append(f"{pin.name} moved by ({new.x - pin.x:.3f}, {new.y - pin.y:.3f})")
+        order = [p.name for p in names]
+        now = [p.name for p in sorted((design.pins[n] for n in order if n in design.pins), key=lambda p: (p.x, p.y))]
+        if now != [n for n in order if n in design.pins]:
+            reordered.append(edge)
+    report.check(not moved and not reordered, "pins against the base revision",
+                 f"{len(moved)} moved {moved[:3]}, order changed on {reordered or 'no edge'}")
+
+
+def check_base_macros(design, base, sizes, report):
+    strip = base.core()[3] - design.core()[3]
+    middle = (base.core()[1] + base.core()[3]) / 2
+    problems = []
+    for name, old in base.components.items():
+        if old.master not in (SLOT_MACRO, LIST_MACRO):
+            continue
+        new = design.components.get(name)
+        if new is None:
+            problems.append(f"{name} missing")
+            continue
+        north = old.master == SLOT_MACRO and old.y > middle
+        expected_y = old.y - strip if north else old.y
+        if abs(new.x - old.x) > 0.001 or abs(new.y - expected_y) > 0.001 or new.orient != old.orient:
+            problems.append(f"{name} at ({new.x:.3f}, {new.y:.3f}) {new.orient}, expected ({old.x:.3f}, "
+                            f"{expected_y:.3f}) {old.orient}")
+    report.check(not problems, "macros against the base revision",
+                 "; ".join(problems[:4]) or "north row moved with the north edge, others kept")
 
 
 def check_utilization(design, sizes, revision, final, report):
@@ -348,15 +409,24 @@ def main():
     parser.add_argument("--final", action="store_true", help="hold utilization to its sign-off value")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--no-chains", action="store_true", help="before stitching")
+    parser.add_argument("--base", help="DEF of the base revision, for a later revision")
     args = parser.parse_args()
 
     report = Report()
     try:
         design = read_def(args.def_file)
         sizes = read_lef_sizes(lef_files())
-        check_outline(design, report)
+        base = None
+        if args.revision != "base":
+            if not args.base:
+                raise ValueError(f"revision {args.revision} needs the base revision's DEF (--base)")
+            base = read_def(args.base)
+        check_outline(design, report, base)
         check_utilization(design, sizes, args.revision, args.final, report)
         check_pins(design, report)
+        if base is not None:
+            check_base_pins(design, base, report)
+            check_base_macros(design, base, sizes, report)
         check_macros(design, sizes, report)
         check_keepouts(design, sizes, flow_halo(args.flow), report)
         if not args.no_chains:

@@ -12,8 +12,8 @@ MACRO_W = 33.25
 MACRO_H = 84.0
 
 
-def macro_rows():
-    north_y = CORE[3] - MACRO_H
+def macro_rows(strip=0.0):
+    north_y = CORE[3] - strip - MACRO_H
     columns = [5.0, 66.25, 134.5, 195.75]
     rows = []
     for bank, (left, right) in enumerate([(0, 1), (2, 3)]):
@@ -25,14 +25,15 @@ def macro_rows():
     return rows
 
 
-def write_def(path, orient_override=None, pin_override=None, break_chain=False):
+def write_def(path, orient_override=None, pin_override=None, break_chain=False, strip=0.0):
     um = 1000
     lines = ["VERSION 5.8 ;", "DESIGN tern_cfl ;", f"UNITS DISTANCE MICRONS {um} ;",
-             f"DIEAREA ( 0 0 ) ( {int(237 * um)} {int(305 * um)} ) ;"]
+             f"DIEAREA ( 0 0 ) ( {int(237 * um)} {int((305 - strip) * um)} ) ;"]
     lines.append(f"ROW ROW_0 asap7sc7p5t {int(CORE[0] * um)} {int(CORE[1] * um)} N DO 4204 BY 1 STEP 54 0 ;")
-    lines.append(f"ROW ROW_1 asap7sc7p5t {int(CORE[0] * um)} {int((CORE[3] - 0.27) * um)} N DO 4204 BY 1 STEP 54 0 ;")
+    lines.append(f"ROW ROW_1 asap7sc7p5t {int(CORE[0] * um)} {int((CORE[3] - strip - 0.27) * um)} "
+                 "N DO 4204 BY 1 STEP 54 0 ;")
     components = []
-    for name, x, y, orient in macro_rows():
+    for name, x, y, orient in macro_rows(strip):
         if orient_override and name == orient_override[0]:
             orient = orient_override[1]
         components.append(f"- {name} fakeram7_256x256 + FIXED ( {int(x * um)} {int(y * um)} ) {orient} ;")
@@ -53,7 +54,7 @@ def write_def(path, orient_override=None, pin_override=None, break_chain=False):
     pins = []
     placements = {
         "upd_valid": (0, 100), "upd_ready": (0, 110), "rec_valid": (237, 100), "crd_return": (237, 110),
-        "reg_req": (118, 305), "clk": (118, 0), "rst_n": (110, 0),
+        "reg_req": (118, 305 - strip), "clk": (118, 0), "rst_n": (110, 0),
     }
     placements.update({f"scan_in[{c}]": (120 + c, 0) for c in range(8)})
     placements.update({f"scan_out[{c}]": (130 + c, 0) for c in range(8)})
@@ -69,8 +70,8 @@ def write_def(path, orient_override=None, pin_override=None, break_chain=False):
     return path
 
 
-def run(def_path, flow_dir):
-    return subprocess.run([sys.executable, str(SCRIPT), str(def_path), "--flow", str(flow_dir)],
+def run(def_path, flow_dir, *options):
+    return subprocess.run([sys.executable, str(SCRIPT), str(def_path), "--flow", str(flow_dir), *options],
                           capture_output=True, text=True)
 
 
@@ -121,5 +122,44 @@ def test_cell_in_keepout_fails(tmp_path, flow_dir):
 
 def test_missing_def_fails(tmp_path, flow_dir):
     result = run(tmp_path / "absent.def", flow_dir)
+    assert result.returncode == 1
+    assert "could not check" in result.stdout
+
+
+def test_revision_b_floorplan_passes(tmp_path, flow_dir):
+    base = write_def(tmp_path / "base.def")
+    result = run(write_def(tmp_path / "revb.def", strip=24.0), flow_dir, "--revision", "revb", "--base", str(base))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "north edge 24.00 um south" in result.stdout
+
+
+@pytest.mark.parametrize("change, label", [
+    ({"pin_override": ("upd_valid", (0, 101))}, "pins against the base revision"),
+    ({"pin_override": ("rst_n", (125, 0))}, "pins against the base revision"),
+    ({"pin_override": ("reg_req", (119, 281))}, "pins against the base revision"),
+    ({"orient_override": ("u_bank[1].u_high", "FN")}, "macros against the base revision"),
+])
+def test_revision_b_against_base_fails(tmp_path, flow_dir, change, label):
+    base = write_def(tmp_path / "base.def")
+    revb = write_def(tmp_path / "revb.def", strip=24.0, **change)
+    result = run(revb, flow_dir, "--revision", "revb", "--base", str(base))
+    assert result.returncode == 1
+    assert f"FAIL {label}" in result.stdout
+
+
+def test_revision_b_north_macros_left_in_place_fail(tmp_path, flow_dir):
+    base = write_def(tmp_path / "base.def")
+    revb = write_def(tmp_path / "revb.def", strip=24.0)
+    text = revb.read_text()
+    north_y = int((CORE[3] - 24.0 - MACRO_H) * 1000)
+    text = text.replace(f"( 5000 {north_y} ) FN", f"( 5000 {north_y + 24000} ) FN")
+    revb.write_text(text)
+    result = run(revb, flow_dir, "--revision", "revb", "--base", str(base))
+    assert result.returncode == 1
+    assert "FAIL macros against the base revision" in result.stdout
+
+
+def test_revision_b_needs_the_base(tmp_path, flow_dir):
+    result = run(write_def(tmp_path / "revb.def", strip=24.0), flow_dir, "--revision", "revb")
     assert result.returncode == 1
     assert "could not check" in result.stdout

@@ -1,4 +1,7 @@
-set stage_input 1_synth.v
+# A later revision starts from the scan netlist of the base revision, which
+# the make file names in START_NETLIST.
+set stage_input [expr {[info exists ::env(START_NETLIST)] ? $::env(START_NETLIST) : "1_synth.v"}]
+set scan_inserted [info exists ::env(START_NETLIST)]
 source flow/lib/setup.tcl
 source flow/lib/util.tcl
 source flow/lib/scan.tcl
@@ -29,7 +32,9 @@ source flow/$block/pdn.tcl
 # scan flops
 # The swap replaces instances, which would drop the exceptions that name
 # them, so the constraints are read after it.
-insert_scan_flops $scan_flop_map $scan_enable
+if {!$scan_inserted} {
+  insert_scan_flops $scan_flop_map $scan_enable
+}
 global_connect
 read_constraints $sdc_file
 

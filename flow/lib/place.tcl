@@ -8,12 +8,16 @@ read_constraints $sdc_file
 global_placement -timing_driven -density $place_density
 
 # scan chains
-stitch_scan_chains $scan_chain_count $scan_in_port $scan_out_port $scan_clock_order \
-  $lockup_cell $scan_port_buffer $sync_first_stage $report_dir/place.scan_chains.tsv
-
-# The constraints are read again because some of them name the lockup latches.
-read_constraints $sdc_file
-global_placement -incremental -density $place_density
+# The base revision stitches them and writes the scan netlist that later
+# revisions start from. The constraints are read again because some of them
+# name the lockup latches.
+if {![info exists ::env(START_NETLIST)]} {
+  stitch_scan_chains $scan_chain_count $scan_in_port $scan_out_port $scan_clock_order \
+    $lockup_cell $scan_port_buffer $sync_first_stage $report_dir/place.scan_chains.tsv
+  write_verilog -remove_cells {TAPCELL*} $build_dir/3_scan.v
+  read_constraints $sdc_file
+  global_placement -incremental -density $place_density
+}
 
 # repair and legalization
 estimate_parasitics -placement

@@ -47,8 +47,14 @@ if {[file extension $stage_input] eq ".odb"} {
   foreach macro $macro_cells {
     read_lef $platform_dir/lef/$macro.lef
   }
-  read_verilog $build_dir/$stage_input
+  read_verilog [expr {[file dirname $stage_input] eq "." ? "$build_dir/$stage_input" : $stage_input}]
   link_design $top_module
+}
+
+# A netlist frozen by an earlier revision is repaired by sizing and
+# buffering alone. The router's setting for that comes through a hook.
+if {[info exists ::env(START_NETLIST)]} {
+  source $::env(KEEP_LOGIC_TCL)
 }
 
 # constraints and parasitics

@@ -20,6 +20,13 @@ set core_size {224.856 290.520}
 set core_margin 1.08
 set macro_halo 2.16
 
+# Revision B gives the north neighbour a strip of 88 rows (23.76 um), the
+# multiple of eight rows nearest to 290.52 x (1 - 44/48) = 24.21 um.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision eq "revb"} {
+  set core_size {224.856 266.760}
+}
+
 # scan
 set scan_chain_count 8
 set scan_enable scan_en
