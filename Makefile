@@ -24,8 +24,8 @@ export TMPDIR := /tmp
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb
+.PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -37,7 +37,8 @@ STAGE_COMMON := flow/lib/setup.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl \
 CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
 FINAL_FILES := flow/lib/finish.tcl
-PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) flow/lib/report%.tcl flow/lib/picture.tcl,$(FLOW_FILES))
+PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) flow/lib/report%.tcl flow/lib/picture.tcl \
+  flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
 # stage stamps
@@ -123,6 +124,40 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 
 gds: $(BUILD_DIR)/6_final.gds
 
+# hand-off views
+# Each view is written in a session of its own, because with several
+# corners loaded a fast model can take the slow clock-to-output delays. The
+# constraints of each mode are written as the timer resolved them.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_NAMES := $(VIEW_CORNERS) $(VIEW_MODES)
+$(foreach view,$(VIEW_NAMES),$(eval INPUTS_view_$(view) = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+  flow/lib/views.tcl $(SDC_FILES) $(STAGE_COMMON) $(PNR_FILES)))
+
+.PRECIOUS: $(STAMPS)/view_%.sha256
+
+$(VIEW_DIR)/$(BLOCK)_%.lib: $(STAMPS)/view_%.sha256
+	VIEW=$* $(PNR) views
+	@mv $(BUILD_DIR)/logs/views.log $(BUILD_DIR)/logs/view_$*.log
+
+$(VIEW_DIR)/$(BLOCK)_%.sdc: $(STAMPS)/view_%.sha256
+	VIEW=$* $(PNR) views
+	@mv $(BUILD_DIR)/logs/views.log $(BUILD_DIR)/logs/view_$*.log
+
+$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DIR)/$(BLOCK)_slow.lib
+	@test -f $@
+
+$(VIEW_DIR)/$(BLOCK).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc) \
+  $(addprefix $(VIEW_DIR)/$(BLOCK).,lef v spef gds def)
+
+views: $(VIEWS)
+
 # feed points of the grid at the bump sites over the block, for sign-off
 POWER_SOURCES := signoff/$(CONFIG_NAME)_power.toml
 $(POWER_SOURCES): $(BUILD_DIR)/6_final.def flow/lib/power_sources.py
@@ -173,7 +208,7 @@ OWN_DIR = $(BUILD_DIR)/own_checks
 OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(BUILD_DIR)/$(OWN_STAGE).v
 OWN_REPORT = $(BUILD_DIR)/reports/own_checks.txt
-OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock floorplan
+OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock floorplan views
 
 need = { test -f $(1) || { echo "summary: missing $(1)"; exit 1; }; }
 
@@ -226,11 +261,17 @@ check-floorplan-final:
 	  | awk '{ print } /utilization: / { sub(/^.*utilization: /, ""); figure = $$0 } \
 	    /^floorplan check: / { verdict = $$0 } END { print "summary: utilization " figure "; " verdict }')
 
+# the hand-off views against the final DEF and each other
+check-views:
+	$(call own_check,views,$(VIEW_DIR),\
+	  $(foreach file,$(VIEWS),$(call need,$(file)) &&) python3 scripts/check_views.py $(VIEW_DIR) --top $(BLOCK) \
+	  | awk '{ print } /^view check: / { verdict = $$0 } END { print "summary: " verdict }')
+
 own-checks:
 	@mkdir -p $(OWN_DIR) $(dir $(OWN_REPORT))
 	@rm -f $(OWN_DIR)/*.result
 	-@$(MAKE) --no-print-directory -k check-scan-shift check-reset-netlist check-reset-rtl check-cells \
-	  check-clock check-floorplan-final > /dev/null
+	  check-clock check-floorplan-final check-views > /dev/null
 	@for name in $(OWN_CHECKS); do \
 	  cat $(OWN_DIR)/$$name.result 2>/dev/null || printf '%-14s FAIL  no result\n' $$name; \
 	done > $(OWN_REPORT)
@@ -266,7 +307,7 @@ ci:
 # project's own checks, which run whatever the command's verdict.
 SIGNOFF_OUT ?= build/signoff/$(CONFIG_NAME)
 SIGNOFF_ARGS ?=
-signoff: gds $(POWER_SOURCES) $(BUILD_DIR)/6_final.v
+signoff: gds $(POWER_SOURCES) $(BUILD_DIR)/6_final.v views
 	$(MAKE) --no-print-directory picture STAGE=6_final
 	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -12,7 +12,10 @@ Outline and pins
 
 The base outline is 227.016 by 292.68 um (die), with a 224.856 by 290.52 um
 core inset by 1.08 um on every side. The long side is vertical. Revision B
-lowers the north edge and keeps every west, east and south pin where it is.
+lowers the north edge by 23.76 um, to a die of 227.016 by 268.92 um and a
+core of 224.856 by 266.76 um, and keeps every west, east and south pin where
+it is. It gives the north neighbour a strip of that depth across the whole
+width.
 
 =============================  =====  ============  ======================================
 pins                           edge   layers        placement
@@ -88,7 +91,34 @@ pin straight to its domain, past the synchronizer.
 Hand-off views
 --------------
 
-``make final`` and ``make gds`` build the routed database, the final DEF and
-the GDS. The sign-off run extracts the parasitics and writes the final
-netlist. The LEF abstract and the timing models for each corner are not
-built yet.
+``make views`` writes the hand-off views of the base outline into
+``build/tern_cfl/views``, and ``make REVISION=revb views`` those of Revision B
+into ``build/tern_cfl_revb/views``.
+
+===================================  ==================================================
+file                                 contents
+===================================  ==================================================
+``tern_cfl.def``, ``tern_cfl.gds``   routed and filled layout
+``tern_cfl.v``                       final netlist, without taps and fill
+``tern_cfl.spef``                    parasitics extracted from the final layout
+``tern_cfl.lef``                     abstract with the pins, every used layer blocked
+``tern_cfl_slow.lib``,               timing model at SS, TT and FF
+``tern_cfl_typical.lib``,
+``tern_cfl_fast.lib``
+``tern_cfl_func.sdc``,               constraints of each mode, with the port delays as
+``tern_cfl_shift.sdc``               the timer resolved them after the tree
+===================================  ==================================================
+
+Each timing model is written in a session with only its corner loaded,
+because with several corners loaded a fast model can take the slow
+clock-to-output delays and hide hold misses at the chip. The models leave
+out the constraints' driving cell on the inputs, so that the chip times the
+drivers of the neighbouring blocks itself. Paths through the slot and
+next-pointer macros rest on their typical-only views, as in the block's own
+sign-off.
+
+The project's check of the views (``make check-views``, part of the own
+checks of ``make signoff``) holds the LEF's size and pins to the final DEF,
+each model's pins and clocks to the design, and the slow model's minimum
+period of ``clk`` to 969.7 ps, and it requires the clock-to-output delay to
+fall from the slow to the typical to the fast model.
