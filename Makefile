@@ -135,7 +135,7 @@ VIEW_NAMES := $(VIEW_CORNERS) $(VIEW_MODES)
 $(foreach view,$(VIEW_NAMES),$(eval INPUTS_view_$(view) = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
   flow/lib/views.tcl $(SDC_FILES) $(STAGE_COMMON) $(PNR_FILES)))
 
-.PRECIOUS: $(STAMPS)/view_%.sha256
+.SECONDARY: $(foreach view,$(VIEW_NAMES),$(STAMPS)/view_$(view).sha256)
 
 $(VIEW_DIR)/$(BLOCK)_%.lib: $(STAMPS)/view_%.sha256
 	VIEW=$* $(PNR) views

@@ -6,7 +6,8 @@ the SS corner in mode ``func`` (ideal clocks before the tree), hold slacks
 the worst of both modes at FF, in ps. Area is the standard-cell area with
 taps, without the 22,906 um2 of macros. A record of each run stands beside
 this table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by the sign-off command.
+sign-off run of each revision, written by the sign-off command. Runs whose
+names begin with B are of Revision B.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,39 @@ sign-off run, written by the sign-off command.
      - 0
      - 5,623 (cells)
      - f2_core_at_44.rst
+   * - S7
+     - whole sign-off, PASS
+     - +62.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,623 (cells)
+     - b1_revision_b.rst
+   * - B1
+     - Revision B, whole sign-off, FAIL (frozen)
+     - +44.9
+     - 0
+     - +8.5
+     - 23 edges (reduced capacity)
+     - 0
+     - 5,627 (cells)
+     - b1_revision_b.rst
+   * - B2
+     - Revision B, whole sign-off, PASS
+     - +66.2
+     - 0
+     - +0.2
+     - 23 edges (reduced capacity)
+     - 0
+     - 5,636 (cells)
+     - b1_revision_b.rst
+   * - H1
+     - routing, fill (both outlines)
+     - +56.1, +60.3
+     - 0
+     - +13.0, +13.2 (flow)
+     - not noted
+     - 0
+     - not recorded
+     - b1_revision_b.rst

@@ -1,5 +1,5 @@
 name,figure,value
-tern_cfl,bench_emit_latency_cycles,7
+tern_cfl,bench_emit_latency_cycles,9
 tern_cfl,bench_records_per_cycle,0.796
 tern_cfl,bench_updates_per_cycle,0.796
 tern_cfl,cell_area_um2,5623.19
@@ -15,3 +15,19 @@ tern_cfl,setup_slack_ns,0.062719
 tern_cfl,synth_cells,22845
 tern_cfl,timed_endpoints,38870
 tern_cfl,wire_length_um,829834
+tern_cfl_revb,bench_emit_latency_cycles,9
+tern_cfl_revb,bench_records_per_cycle,0.796
+tern_cfl_revb,bench_updates_per_cycle,0.796
+tern_cfl_revb,cell_area_um2,5636.34
+tern_cfl_revb,core_area_um2,59982.6
+tern_cfl_revb,die_area_um2,61049.1
+tern_cfl_revb,excepted_endpoints,984
+tern_cfl_revb,exceptions,17
+tern_cfl_revb,hold_slack_ns,0.000191
+tern_cfl_revb,max_delays_ns,5.9697
+tern_cfl_revb,period_ns,0.9697
+tern_cfl_revb,power_mw,138.998
+tern_cfl_revb,setup_slack_ns,0.066187
+tern_cfl_revb,synth_cells,22845
+tern_cfl_revb,timed_endpoints,38870
+tern_cfl_revb,wire_length_um,810357

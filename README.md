@@ -13,40 +13,49 @@ two-port macros. The block is implemented flat in ASAP7 at 1.03125 GHz
 
 ## Status
 
-The base outline is signed off. The whole sign-off run S6 gave SIGNOFF PASS
-(28 checks passed, none pending) on commit `328a0cf`, with the layout that
-`make signoff` built from it, and every one of the project's own checks
-passed on that layout. `signoff/pending` is empty. Revision B, the hand-off
-views (LEF abstract, Liberty timing models), an ECO stage and the release
-are not started. The RTL is frozen at `95b25e0`. The figures below come from
-run S6; `runs/README.rst` lists every run and its record.
+Both outlines are signed off. The whole sign-off runs S7 (base outline) and
+B2 (Revision B) gave SIGNOFF PASS on commit `b1ac8b7`, with the layouts that
+`make signoff` and `make REVISION=revb signoff` built from it, and every one
+of the project's own checks passed on both layouts. `signoff/pending` is
+empty. The hand-off views (LEF abstract, Liberty models at SS, TT and FF,
+netlist, SPEF, constraints by mode, GDS) are built by `make views` and pass
+the project's view check on both layouts. An ECO stage and the release are
+not started. The RTL is frozen at `95b25e0`. The figures below come from
+runs S7 and B2; `runs/README.rst` lists every run and its record.
 
 ## Targets and results
 
-| target | specification | result | run |
+| target | specification | base outline (S7) | Revision B (B2) |
 |---|---|---|---|
-| main clock, setup (func) | 969.7 ps, 30 ps uncertainty, 5% OCV | +62.7 ps at SS, +216.4 at TT, +267.1 at FF | S6 |
-| hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +27.5 at SS | S6 |
-| register-port clock | 5 ns, 150 ps uncertainty, asynchronous | met; crossings pass | S6 |
-| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +846 ps | S6 |
-| port budgets | 390 / 440 / 485 ps, 2.0 ns on `reg_*` | sdc and slack pass; port skew 8.0 ps | S6 |
-| insertion delay of `clk` | 350 ps or less, every sink | 292.4 ps | S6, own check |
-| slot-macro clock lead (plan) | 50 to 150 ps | 89.0 to 118.2 ps | S6, own check |
-| SLVT share | 28% of cells or less | 0.85% of 34,963 cells | S6, own check |
-| outline | about 1.3:1, long side vertical | core 224.856 x 290.52 um (1.29), die 227.016 x 292.68 um | S6 |
-| utilization | 44% | 44.00% | S6, own check |
-| pin edges and band | as specified, band 90 to 176 um | pass | S6, own check |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; routing, DRC and LVS pass | S6 |
-| static IR drop | 3% per rail or less | 2.76% (19.3 mV) | S6 |
-| full scan | eight chains, clock gating | 8 chains of 1,031 to 1,034 flops, shift simulation passes; 51 clock gates | S6, own check |
-| throughput | 0.75 update per cycle or more | 0.796 update, 0.796 record per cycle | S6 bench |
-| emit latency | 10 cycles or less | 7 cycles worst | S6 bench |
-| coverage and mutants | 90% lines and branches; 85% / 70% of mutants | 100% / 100%; 96.7% / 100% | S6 |
+| main clock, setup (func) | 969.7 ps, 30 ps uncertainty, 5% OCV | +62.7 ps at SS, +216.4 at TT, +267.1 at FF | +66.2 ps at SS, +202.8 at TT, +256.0 at FF |
+| hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +27.5 at SS | +0.2 ps worst (FF), +20.9 at SS |
+| register-port clock | 5 ns, 150 ps uncertainty, asynchronous | met; crossings pass | met; crossings pass |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +846 ps | both timed; shift setup +837 ps |
+| port budgets | 390 / 440 / 485 ps, 2.0 ns on `reg_*` | sdc and slack pass; port skew 8.0 ps | pass; port skew 10.6 ps |
+| insertion delay of `clk` | 350 ps or less, every sink (own check) | 292.4 ps | 284.0 ps |
+| slot-macro clock lead (plan, own check) | 50 to 150 ps | 89.0 to 118.2 ps | 78.6 to 107.5 ps |
+| SLVT share (own check) | 28% of cells or less | 0.85% of 34,963 cells | 1.60% of 35,344 cells |
+| outline | about 1.3:1, long side vertical; Revision B a strip off the north edge | core 224.856 x 290.52 um (1.29), die 227.016 x 292.68 um | core 224.856 x 266.76 um, die 227.016 x 268.92 um |
+| utilization (own check) | 44%; Revision B 48% | 44.00% | 47.92% |
+| pin edges and band (own check) | as specified, band 90 to 176 um; Revision B keeps west, east and south pins | pass | pass, pins and macros checked against the base |
+| frozen netlist | Revision B: the base scan netlist, equivalent | not applicable | frozen (ports, logic) and equiv pass |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; routing, DRC and LVS pass | the same |
+| static IR drop | 3% per rail or less | 2.76% (19.3 mV) | 2.78% (19.5 mV) |
+| full scan (own check) | eight chains, clock gating | 8 chains of 1,031 to 1,034 flops, shift simulation passes; 51 clock gates | the same chains, shift simulation passes |
+| throughput | 0.75 update per cycle or more | 0.796 update, 0.796 record per cycle | the same bench |
+| emit latency | 10 cycles or less | 9 cycles worst, with updates ahead in the same bank | the same bench |
+| coverage and mutants | 90% lines and branches; 85% / 70% of mutants | 100% / 100%; 96.7% / 100% | the same |
+| hand-off views (own check) | LEF, Liberty, netlist, SPEF, SDC, GDS | view check passes; slow model's minimum period 913.4 ps | view check passes; 909.0 ps |
 
-The worst setup path is a 32-bit counter increment in `cfl_regs`, which
-synthesis builds as a chain of OR gates (`u_regs.g_counter[3].value[1]` to
-`value[31]`, +62.7 ps). The worst hold paths run from `upd_data` pins into
-the skid buffer at FF (+8.0 ps). Report excerpts stand in the run records.
+The worst setup path in both outlines is a 32-bit counter increment in
+`cfl_regs`, which synthesis builds as a chain of OR gates
+(`u_regs.g_counter[3]`, +62.7 and +66.2 ps). The worst hold paths run from
+`upd_data` pins into the skid buffer at FF. In Revision B that margin is
++0.2 ps, because the gated clock of those flops arrives 34 ps after the mean
+arrival that the port budgets count from. A hold margin of 20 ps in the
+flow's repair on global routes left about 13 ps in both outlines by the
+flow's own estimate, but added over 5,000 hold buffers (3,100 to 3,600 cells
+net), so it was not kept (run H1). Report excerpts stand in the run records.
 
 The statement of work estimated about 48,000 placed cells. The design, at
 full size (1,024 slots, eight slot macros and two next-pointer macros),
@@ -54,8 +63,9 @@ synthesizes to 22,845 cells with 8,253 flops and is 34,963 placed cells
 after scan, the clock tree and about 7,000 hold buffers, with 7,439 taps.
 Timing, power and IR figures of paths and supplies that touch the SRAM
 macros rest on their typical-only views and the specification's macro
-power, so they are estimates. The DRC deck ran on 138 of the die's 690
-windows, as the sign-off command samples a die of this size.
+power, so they are estimates, and so are the timing models' macro paths.
+The DRC deck ran on 138 of the base die's 690 windows and 125 of Revision
+B's 621, as the sign-off command samples a die of this size.
 
 ## Building and checking
 
@@ -66,11 +76,13 @@ which also gives their versions and which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: Python tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
-| `make signoff` | every stage from the RTL to the GDS, the whole sign-off run and the project's own checks |
+| `make ci` | the test command of CI: Python tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, and Revision B's placement with its floorplan check |
+| `make signoff` | every stage from the RTL to the GDS, the hand-off views, the whole sign-off run and the project's own checks |
+| `make REVISION=revb signoff` | the same for Revision B, from the base revision's scan netlist |
+| `make views` | the hand-off views of the routed layout in `build/tern_cfl/views` |
 | `make bench` | the eleven testbench runs on the RTL |
 | `make model` | the Murphi models of the merge pipeline and the dirty list (outside CI) |
-| `make own-checks` | scan shift through every chain, four-state run after reset, SLVT share, clock insertion and macro lead, utilization and floorplan |
+| `make own-checks` | scan shift through every chain, four-state run after reset, SLVT share, clock insertion and macro lead, utilization and floorplan, hand-off views |
 
 `make ci` took about 9 minutes from a clean clone on a 15-core machine, and
 `make signoff` about 22 minutes, most of it in the sign-off command. A stage
