@@ -84,8 +84,9 @@ which also gives their versions and which tool runs each step.
 | `make model` | the Murphi models of the merge pipeline and the dirty list (outside CI) |
 | `make own-checks` | scan shift through every chain, four-state run after reset, SLVT share, clock insertion and macro lead, utilization and floorplan, hand-off views |
 
-`make ci` took about 9 minutes from a clean clone on a 15-core machine, and
-`make signoff` about 22 minutes, most of it in the sign-off command. A stage
+`make ci` took about 5 minutes from a clean clone on a 15-core machine (commit
+`d567fb2`). `make signoff` took about 19 minutes and `make REVISION=revb
+signoff` about 18, most of it in the sign-off command. A stage
 is redone when the content of its inputs changes. `build/` holds everything
 that is built and is never committed.
 
@@ -95,7 +96,7 @@ that is built and is never committed.
 |---|---|
 | `doc/plan.rst` | the specification: pipeline, dirty list, emit and credit rules, resets, floorplan, clocking, budgets, protocol models |
 | `doc/interface.rst` | ports, registers, and the outcome wherever two requests meet |
-| `doc/design_review.rst` | the plan review's findings and what covers each |
+| `doc/design_review.rst` | the findings of both reviews of the plan and what covers each |
 | `doc/integration.rst` | outline, pins, clocks, power feed and scan for chip integration |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `signoff/` | sign-off configuration, the specification's locked limits and the list of open items |
