@@ -44,6 +44,11 @@ passed::
    floorplan      PASS  6_final.def      utilization 47.92% of the core (48.0 +- 1.0); floorplan check: passed
    views          PASS  views            view check: passed
 
+``b2_final.png`` is B2's layout as ``make REVISION=revb picture
+STAGE=6_final`` drew it: cells, macros, pins and the clock nets. The north
+row sits 23.76 um lower than in the base outline, and the logic fills a
+band that is as much shorter.
+
 The worst setup path is again a counter increment of ``cfl_regs``
 (``u_regs.g_counter[3].value[0]``, +66.2 ps at SS). The worst hold path
 runs from ``upd_data[7]`` into ``u_input.g_entry[1].data[7]`` at FF with
