@@ -138,9 +138,9 @@ After the first full pass the plan was read again against the requirements,
 and three cases were reported without a run. Two held for the plan and are
 entered below. The third described a slot written on the edge at which its
 deferred fast-path record loads from WB, which would be lost if the fast path
-set the flag and the WB load cleared it. The plan's
-fast path neither sets nor clears the flag, and the WB load reads no bank, so
-that write is pushed or takes the fast path itself. Run ``test=latency``
+set the flag and the WB load cleared it. The plan's fast path neither sets
+nor clears the flag, and the WB load reads no bank, so that write is pushed
+or takes the fast path itself. Run ``test=latency``
 checks it in every bank, with and without a credit left for the second write:
 both records of the slot leave on the edges that the specification gives,
 and one more write gives one more record. In a copy of the RTL in which the
@@ -169,7 +169,7 @@ also covers the deferred entry.
        Only the plan's wording changed.
      - Run ``test=reset_clk``: ``rst_n`` asserted 0 to 25 ``clk`` cycles after
        the request of a counter read. With the gate given the ``rst_n``
-       reset in a copy of the RTL, the run fails at 8 to 12 cycles.
+       reset in a copy of the RTL, the run fails at 8 to 19 cycles.
    * - R11
      - The plan kept three of the ten cycles for retiming stages, judged from
        an idle block. With three updates to the same bank ahead, an update
