@@ -25,7 +25,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -311,6 +311,14 @@ signoff: gds $(POWER_SOURCES) $(BUILD_DIR)/6_final.v views
 	$(MAKE) --no-print-directory picture STAGE=6_final
 	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Both revisions, one after the other, with every view and record. Revision
+# B runs whatever the base revision's verdict, and the target fails if
+# either does.
+signoff-all:
+	status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
 	exit $$status
 
 clean:

@@ -79,6 +79,7 @@ which also gives their versions and which tool runs each step.
 | `make ci` | the test command of CI: Python tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, and Revision B's placement with its floorplan check |
 | `make signoff` | every stage from the RTL to the GDS, the hand-off views, the whole sign-off run and the project's own checks |
 | `make REVISION=revb signoff` | the same for Revision B, from the base revision's scan netlist |
+| `make signoff-all` | both sign-offs, one after the other |
 | `make views` | the hand-off views of the routed layout in `build/tern_cfl/views` |
 | `make bench` | the eleven testbench runs on the RTL |
 | `make model` | the Murphi models of the merge pipeline and the dirty list (outside CI) |
