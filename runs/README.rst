@@ -174,3 +174,21 @@ names begin with B are of Revision B.
      - 0
      - not recorded
      - b1_revision_b.rst
+   * - S8
+     - whole sign-off, PASS (with B3)
+     - +62.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,623 (cells)
+     - b1_revision_b.rst
+   * - B3
+     - Revision B, whole sign-off, PASS
+     - +66.2
+     - 0
+     - +0.2
+     - 23 edges (reduced capacity)
+     - 0
+     - 5,636 (cells)
+     - b1_revision_b.rst

@@ -1,5 +1,5 @@
-S7, B1, B2 and H1: latency bench and Revision B
-=================================================
+S7 to S8, B1 to B3 and H1: latency bench and Revision B
+=========================================================
 
 S7 is the base outline's whole sign-off run after the latency run of the
 testbench began to measure updates with others ahead of them in their bank,
@@ -100,3 +100,14 @@ back to 10 ps, and the layouts of S7 and B2 were rebuilt with the same
 figures. A cure at the cause would balance the gated branches of the skid
 buffer against the mean arrival of the port registers, or mend the few
 thin port paths by an ECO on the routed database.
+
+S8 and B3 are ``make signoff-all SIGNOFF_ARGS=--record`` on commit
+``5b338f5``, which also built and checked the hand-off views of both
+layouts. The layouts had not changed since S7 and B2, and both runs gave
+SIGNOFF PASS with the same figures, every own check passing, in 39 minutes
+for the two::
+
+   SIGNOFF PASS tern_cfl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   views          PASS  views            view check: passed
+   SIGNOFF PASS tern_cfl_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   views          PASS  views            view check: passed

@@ -13,19 +13,21 @@ two-port macros. The block is implemented flat in ASAP7 at 1.03125 GHz
 
 ## Status
 
-Both outlines are signed off. The whole sign-off runs S7 (base outline) and
-B2 (Revision B) gave SIGNOFF PASS on commit `b1ac8b7`, with the layouts that
-`make signoff` and `make REVISION=revb signoff` built from it, and every one
-of the project's own checks passed on both layouts. `signoff/pending` is
+Both outlines are signed off. `make signoff-all` on commit `5b338f5` ran the
+whole sign-off of both (runs S8 and B3) and gave SIGNOFF PASS for each, and
+every one of the project's own checks, the hand-off views included, passed
+on both layouts. Their figures equal those of runs S7 and B2 on commit
+`b1ac8b7`, since the layouts did not change. `signoff/pending` is
 empty. The hand-off views (LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF, constraints by mode, GDS) are built by `make views` and pass
 the project's view check on both layouts. An ECO stage and the release are
 not started. The RTL is frozen at `95b25e0`. The figures below come from
-runs S7 and B2; `runs/README.rst` lists every run and its record.
+runs S8 and B3 (equal to S7 and B2); `runs/README.rst` lists every run and its
+record.
 
 ## Targets and results
 
-| target | specification | base outline (S7) | Revision B (B2) |
+| target | specification | base outline (S8) | Revision B (B3) |
 |---|---|---|---|
 | main clock, setup (func) | 969.7 ps, 30 ps uncertainty, 5% OCV | +62.7 ps at SS, +216.4 at TT, +267.1 at FF | +66.2 ps at SS, +202.8 at TT, +256.0 at FF |
 | hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +27.5 at SS | +0.2 ps worst (FF), +20.9 at SS |
