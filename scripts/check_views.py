@@ -45,29 +45,35 @@ def lef_outline(text, top):
     return (float(size.group(1)), float(size.group(2))), names
 
 
-def liberty_cell(text, top):
+PIN_HEADER = re.compile(r'^\s*(pg_pin|pin)\s*\(\s*"?([^")]+)"?\s*\)\s*{', re.M)
+BRACE = re.compile(r"[{}]")
+
+
+def pin_groups(text, top):
+    """Kind (pin or pg_pin) and text of each pin group of the cell, by name, found by brace counting."""
     start = re.search(rf'cell\s*\(\s*"?{re.escape(top)}"?\s*\)\s*{{', text)
     if not start:
         raise ViewError(f"Liberty has no cell {top}")
-    pins = {}
-    for match in re.finditer(r'^\s*(pg_pin|pin)\s*\(\s*"?([^")]+)"?\s*\)\s*{', text[start.end():], re.M):
-        pins[match.group(2)] = match.group(1)
-    return start.end(), pins
+    groups = {}
+    index = start.end()
+    while header := PIN_HEADER.search(text, index):
+        depth = 1
+        for brace in BRACE.finditer(text, header.end()):
+            depth += 1 if brace.group() == "{" else -1
+            if depth == 0:
+                break
+        if depth:
+            raise ViewError(f"pin {header.group(2)} is not closed")
+        groups[header.group(2)] = (header.group(1), text[header.start():brace.end()])
+        index = brace.end()
+    return groups
 
 
-def pin_group(text, begin, name):
-    """Text of one pin group, found by brace counting."""
-    at = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(name)}"?\s*\)\s*{{', text[begin:], re.M)
-    if not at:
+def pin_group(groups, name):
+    kind, group = groups.get(name, (None, None))
+    if kind != "pin":
         raise ViewError(f"Liberty has no pin {name}")
-    index = begin + at.end()
-    depth = 1
-    while depth:
-        if index >= len(text):
-            raise ViewError(f"pin {name} is not closed")
-        depth += {"{": 1, "}": -1}.get(text[index], 0)
-        index += 1
-    return text[begin + at.start():index]
+    return group
 
 
 def first_value(table):
@@ -77,11 +83,11 @@ def first_value(table):
     return float(match.group(1))
 
 
-def clock_to_output(text, begin, outputs):
+def clock_to_output(groups, outputs):
     """Least clock-to-output delay of clk over the outputs, first table entry."""
     least = None
     for name in outputs:
-        group = pin_group(text, begin, name)
+        group = pin_group(groups, name)
         for timing in re.finditer(r'timing\s*\(\s*\)\s*{(.*?)cell_rise\s*\([^)]*\)\s*{([^}]*)}', group, re.S):
             head = timing.group(1)
             if 'related_pin : "clk"' in head and "rising_edge" in head:
@@ -92,8 +98,8 @@ def clock_to_output(text, begin, outputs):
     return least
 
 
-def minimum_period(text, begin):
-    group = pin_group(text, begin, "clk")
+def minimum_period(groups):
+    group = pin_group(groups, "clk")
     match = re.search(r"timing_type : minimum_period;.*?values\s*\(\s*\"([\d.]+)", group, re.S)
     if not match:
         raise ViewError("clk has no minimum_period")
@@ -127,15 +133,15 @@ def main():
         delays = {}
         for corner in CORNERS:
             text = read(folder / f"{top}_{corner}.lib")
-            begin, pins = liberty_cell(text, top)
-            lib_signals = {name for name, kind in pins.items() if kind == "pin"}
+            groups = pin_groups(text, top)
+            lib_signals = {name for name, (kind, _) in groups.items() if kind == "pin"}
             check(lib_signals == signals, f"{corner} pins",
                   f"{len(lib_signals)} signal pins, DEF {len(signals)}, differing {sorted(lib_signals ^ signals)[:4]}")
-            clocks = [name for name in ("clk", "clk_reg") if "clock : true" in pin_group(text, begin, name)]
+            clocks = [name for name in ("clk", "clk_reg") if "clock : true" in pin_group(groups, name)]
             check(len(clocks) == 2, f"{corner} clocks", f"clock pins {clocks}")
-            delays[corner] = clock_to_output(text, begin, outputs)
+            delays[corner] = clock_to_output(groups, outputs)
             if corner == "slow":
-                period = minimum_period(text, begin)
+                period = minimum_period(groups)
                 check(period <= MODES["func"]["clk"], "slow minimum period",
                       f"{period:.1f} ps against {MODES['func']['clk']} ps")
         # a model written with other corners loaded takes the slow delays
