@@ -61,11 +61,8 @@ def lef_files():
     return files
 
 
-def check_outline(design, report, base=None):
+def check_outline(design, report):
     x0, y0, x1, y1 = design.core()
-    if base is not None:
-        check_strip(design, base, report)
-        return
     width = x1 - x0
     height = y1 - y0
     ratio = height / width
@@ -103,15 +100,15 @@ def check_base_pins(design, base, report):
                     moved.append(f"{pin.name} off the north edge or moved along it")
             elif not (same_x and same_y):
                 moved.append(f"{pin.name} moved by ({new.x - pin.x:.3f}, {new.y - pin.y:.3f})")
-        order = [p.name for p in names]
-        now = [p.name for p in sorted((design.pins[n] for n in order if n in design.pins), key=lambda p: (p.x, p.y))]
-        if now != [n for n in order if n in design.pins]:
+        present = [p.name for p in names if p.name in design.pins]
+        now = [p.name for p in sorted((design.pins[n] for n in present), key=lambda p: (p.x, p.y))]
+        if now != present:
             reordered.append(edge)
     report.check(not moved and not reordered, "pins against the base revision",
                  f"{len(moved)} moved {moved[:3]}, order changed on {reordered or 'no edge'}")
 
 
-def check_base_macros(design, base, sizes, report):
+def check_base_macros(design, base, report):
     strip = base.core()[3] - design.core()[3]
     middle = (base.core()[1] + base.core()[3]) / 2
     problems = []
@@ -421,12 +418,15 @@ def main():
             if not args.base:
                 raise ValueError(f"revision {args.revision} needs the base revision's DEF (--base)")
             base = read_def(args.base)
-        check_outline(design, report, base)
+        if base is None:
+            check_outline(design, report)
+        else:
+            check_strip(design, base, report)
         check_utilization(design, sizes, args.revision, args.final, report)
         check_pins(design, report)
         if base is not None:
             check_base_pins(design, base, report)
-            check_base_macros(design, base, sizes, report)
+            check_base_macros(design, base, report)
         check_macros(design, sizes, report)
         check_keepouts(design, sizes, flow_halo(args.flow), report)
         if not args.no_chains:
