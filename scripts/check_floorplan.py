@@ -17,6 +17,8 @@ ASPECT_TOLERANCE = 0.05
 UTILIZATION_PCT = {"base": 44.0, "revb": 48.0}
 UTILIZATION_TOLERANCE_PCT = 1.0
 PIN_BAND_UM = (90.0, 176.0)
+ROW_HEIGHT_UM = 0.27
+PIN_TRACK_PITCH_UM = 0.048
 SIDES = [
     ("upd_", "west"),
     ("rec_", "east"),
@@ -71,15 +73,20 @@ def check_outline(design, report):
 
 
 # A later revision gives the north neighbour a strip: the core keeps its
-# west, south and east edges, and the north edge moves south.
-def check_strip(design, base, report):
+# west, south and east edges, and the north edge moves south by whole rows,
+# at least far enough to raise utilization from the base revision's target
+# to this one's.
+def check_strip(design, base, revision, report):
     x0, y0, x1, y1 = design.core()
     bx0, by0, bx1, by1 = base.core()
     kept = all(abs(a - b) < 0.001 for a, b in ((x0, bx0), (y0, by0), (x1, bx1)))
     strip = by1 - y1
-    report.check(kept and strip > 0, "outline",
-                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, north edge {strip:.2f} um south of the base revision's, "
-                 f"other edges {'kept' if kept else 'moved'}")
+    needed = (by1 - by0) * (1 - UTILIZATION_PCT["base"] / UTILIZATION_PCT[revision])
+    rows = strip / ROW_HEIGHT_UM
+    whole = abs(rows - round(rows)) < 0.001
+    report.check(kept and whole and strip >= needed - 0.0005, "outline",
+                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, north edge {strip:.2f} um ({rows:.2f} rows) south of "
+                 f"the base revision's, at least {needed:.2f} um needed, other edges {'kept' if kept else 'moved'}")
 
 
 def check_base_pins(design, base, report):
@@ -120,12 +127,19 @@ def check_base_macros(design, base, report):
             problems.append(f"{name} missing")
             continue
         north = old.master == SLOT_MACRO and old.y > middle
-        expected_y = old.y - strip if north else old.y
+        # The north row moves with the edge, and on by less than one track
+        # if its M4 pins need it, so that they stay on the tracks that they
+        # use in the base revision.
+        if north:
+            tracks = math.ceil((strip - 0.0005) / PIN_TRACK_PITCH_UM)
+            expected_y = old.y - tracks * PIN_TRACK_PITCH_UM
+        else:
+            expected_y = old.y
         if abs(new.x - old.x) > 0.001 or abs(new.y - expected_y) > 0.001 or new.orient != old.orient:
             problems.append(f"{name} at ({new.x:.3f}, {new.y:.3f}) {new.orient}, expected ({old.x:.3f}, "
                             f"{expected_y:.3f}) {old.orient}")
     report.check(not problems, "macros against the base revision",
-                 "; ".join(problems[:4]) or "north row moved with the north edge, others kept")
+                 "; ".join(problems[:4]) or "north row moved with the north edge onto its pin tracks, others kept")
 
 
 def check_utilization(design, sizes, revision, final, report):
@@ -421,7 +435,7 @@ def main():
         if base is None:
             check_outline(design, report)
         else:
-            check_strip(design, base, report)
+            check_strip(design, base, args.revision, report)
         check_utilization(design, sizes, args.revision, args.final, report)
         check_pins(design, report)
         if base is not None:

@@ -1,3 +1,4 @@
+import math
 import subprocess
 import sys
 from pathlib import Path
@@ -10,10 +11,16 @@ SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 CORE = (5.0, 5.0, 232.0, 300.0)
 MACRO_W = 33.25
 MACRO_H = 84.0
+# 92 rows, the least that covers 295 x (1 - 44/48) = 24.58 um
+STRIP = 24.84
 
 
-def macro_rows(strip=0.0):
-    north_y = CORE[3] - strip - MACRO_H
+def pin_track_drop(strip):
+    return math.ceil(round(strip / 0.048, 6)) * 0.048
+
+
+def macro_rows(strip=0.0, drop=None):
+    north_y = CORE[3] - (pin_track_drop(strip) if drop is None else drop) - MACRO_H
     columns = [5.0, 66.25, 134.5, 195.75]
     rows = []
     for bank, (left, right) in enumerate([(0, 1), (2, 3)]):
@@ -25,18 +32,18 @@ def macro_rows(strip=0.0):
     return rows
 
 
-def write_def(path, orient_override=None, pin_override=None, break_chain=False, strip=0.0):
+def write_def(path, orient_override=None, pin_override=None, break_chain=False, strip=0.0, drop=None):
     um = 1000
     lines = ["VERSION 5.8 ;", "DESIGN tern_cfl ;", f"UNITS DISTANCE MICRONS {um} ;",
-             f"DIEAREA ( 0 0 ) ( {int(237 * um)} {int((305 - strip) * um)} ) ;"]
+             f"DIEAREA ( 0 0 ) ( {int(237 * um)} {round((305 - strip) * um)} ) ;"]
     lines.append(f"ROW ROW_0 asap7sc7p5t {int(CORE[0] * um)} {int(CORE[1] * um)} N DO 4204 BY 1 STEP 54 0 ;")
-    lines.append(f"ROW ROW_1 asap7sc7p5t {int(CORE[0] * um)} {int((CORE[3] - strip - 0.27) * um)} "
+    lines.append(f"ROW ROW_1 asap7sc7p5t {int(CORE[0] * um)} {round((CORE[3] - strip - 0.27) * um)} "
                  "N DO 4204 BY 1 STEP 54 0 ;")
     components = []
-    for name, x, y, orient in macro_rows(strip):
+    for name, x, y, orient in macro_rows(strip, drop):
         if orient_override and name == orient_override[0]:
             orient = orient_override[1]
-        components.append(f"- {name} fakeram7_256x256 + FIXED ( {int(x * um)} {int(y * um)} ) {orient} ;")
+        components.append(f"- {name} fakeram7_256x256 + FIXED ( {round(x * um)} {round(y * um)} ) {orient} ;")
     components.append(f"- u_list.u_next[0] fakeregfile_128x64 + FIXED ( {150 * um} {120 * um} ) N ;")
     components.append(f"- u_list.u_next[1] fakeregfile_128x64 + FIXED ( {165 * um} {120 * um} ) N ;")
     nets = []
@@ -128,9 +135,9 @@ def test_missing_def_fails(tmp_path, flow_dir):
 
 def test_revision_b_floorplan_passes(tmp_path, flow_dir):
     base = write_def(tmp_path / "base.def")
-    result = run(write_def(tmp_path / "revb.def", strip=24.0), flow_dir, "--revision", "revb", "--base", str(base))
+    result = run(write_def(tmp_path / "revb.def", strip=STRIP), flow_dir, "--revision", "revb", "--base", str(base))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "north edge 24.00 um south" in result.stdout
+    assert "north edge 24.84 um (92.00 rows) south" in result.stdout
 
 
 @pytest.mark.parametrize("change, label", [
@@ -138,10 +145,14 @@ def test_revision_b_floorplan_passes(tmp_path, flow_dir):
     ({"pin_override": ("rst_n", (125, 0))}, "pins against the base revision"),
     ({"pin_override": ("reg_req", (119, 281))}, "pins against the base revision"),
     ({"orient_override": ("u_bank[1].u_high", "FN")}, "macros against the base revision"),
+    ({"drop": STRIP}, "macros against the base revision"),
+    ({"drop": pin_track_drop(STRIP) + 0.048}, "macros against the base revision"),
+    ({"strip": 24.30}, "outline"),
+    ({"strip": 24.70}, "outline"),
 ])
 def test_revision_b_against_base_fails(tmp_path, flow_dir, change, label):
     base = write_def(tmp_path / "base.def")
-    revb = write_def(tmp_path / "revb.def", strip=24.0, **change)
+    revb = write_def(tmp_path / "revb.def", **{"strip": STRIP, **change})
     result = run(revb, flow_dir, "--revision", "revb", "--base", str(base))
     assert result.returncode == 1
     assert f"FAIL {label}" in result.stdout
@@ -149,17 +160,13 @@ def test_revision_b_against_base_fails(tmp_path, flow_dir, change, label):
 
 def test_revision_b_north_macros_left_in_place_fail(tmp_path, flow_dir):
     base = write_def(tmp_path / "base.def")
-    revb = write_def(tmp_path / "revb.def", strip=24.0)
-    text = revb.read_text()
-    north_y = int((CORE[3] - 24.0 - MACRO_H) * 1000)
-    text = text.replace(f"( 5000 {north_y} ) FN", f"( 5000 {north_y + 24000} ) FN")
-    revb.write_text(text)
+    revb = write_def(tmp_path / "revb.def", strip=STRIP, drop=0.0)
     result = run(revb, flow_dir, "--revision", "revb", "--base", str(base))
     assert result.returncode == 1
     assert "FAIL macros against the base revision" in result.stdout
 
 
 def test_revision_b_needs_the_base(tmp_path, flow_dir):
-    result = run(write_def(tmp_path / "revb.def", strip=24.0), flow_dir, "--revision", "revb")
+    result = run(write_def(tmp_path / "revb.def", strip=STRIP), flow_dir, "--revision", "revb")
     assert result.returncode == 1
     assert "could not check" in result.stdout

@@ -22,19 +22,41 @@ set column_x [list \
 # Pins sit on the left edge of an unrotated macro with read data at the
 # bottom. North macros are R0 and MY and south ones MX and R180, so that pins
 # face the channel and read data faces the middle band.
+#
+# Each row starts flush with its core edge and steps into the core, if it
+# must, to the first place that puts the macros' M4 pins on their tracks.
+# The edge can then move by any number of rows. The macros are placed
+# exactly, because the placer's own adjustment rounds to the nearest track
+# and can push a north macro past the core edge.
+set pin_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$pin_tracks getGridY] track_first track_next
+set track_pitch [expr {$track_next - $track_first}]
+
+proc place_on_pin_tracks {inst x y orient step_up} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set pin [[$inst findITerm clk] getBBox]
+  set off_track [expr {(([$pin yMin] + [$pin yMax]) / 2 - $::track_first) % $::track_pitch}]
+  if {$off_track != 0} {
+    set move [expr {$step_up ? $::track_pitch - $off_track : -$off_track}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y + [microns $move]}]] -orientation $orient -exact
+  }
+}
+
 foreach inst [insts_of fakeram7_256x256] {
   if {![regexp {u_bank\D*(\d)\D*u_(low|high)} [$inst getName] -> bank half]} {
     error "slot macro [$inst getName] has no bank and half in its name"
   }
   set column [expr {2 * ($bank % 2) + ($half eq "high")}]
-  if {$bank < 2} {
+  set north [expr {$bank < 2}]
+  if {$north} {
     set y [expr {$core_top - $ram_height}]
     set orient [expr {$half eq "low" ? "MY" : "R0"}]
   } else {
     set y $core_bottom
     set orient [expr {$half eq "low" ? "R180" : "MX"}]
   }
-  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] -orientation $orient
+  place_on_pin_tracks $inst [lindex $column_x $column] $y $orient [expr {!$north}]
 }
 
 # next-pointer macros

@@ -12,19 +12,17 @@ set mode_constraints {func constraints/tern_cfl_func.sdc shift constraints/tern_
 
 # floorplan
 # The core is 4164 sites by 1076 rows, sized so that the macros and the
-# routed cells and taps of the first full pass fill 44% of it. With a 1.08 um
-# margin the north and south macro rows land with their M4 pins on track in
-# every orientation, which holds while the row count changes by multiples
-# of eight.
+# routed cells and taps of the first full pass fill 44% of it. The macro
+# rows find their own track-aligned places, see floorplan.tcl.
 set core_size {224.856 290.520}
 set core_margin 1.08
 set macro_halo 2.16
 
-# Revision B gives the north neighbour a strip of 88 rows (23.76 um), the
-# multiple of eight rows nearest to 290.52 x (1 - 44/48) = 24.21 um.
+# Revision B gives the north neighbour a strip of 90 rows (24.30 um), the
+# least whole number of rows that covers 290.52 x (1 - 44/48) = 24.21 um.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 if {$revision eq "revb"} {
-  set core_size {224.856 266.760}
+  set core_size {224.856 266.220}
 }
 
 # scan
