@@ -12,10 +12,10 @@ Outline and pins
 
 The base outline is 227.016 by 292.68 um (die), with a 224.856 by 290.52 um
 core inset by 1.08 um on every side. The long side is vertical. Revision B
-lowers the north edge by 23.76 um, to a die of 227.016 by 268.92 um and a
-core of 224.856 by 266.76 um, and keeps every west, east and south pin where
-it is. It gives the north neighbour a strip of that depth across the whole
-width.
+lowers the north edge by 24.30 um (90 rows), to a die of 227.016 by
+268.38 um and a core of 224.856 by 266.22 um, and keeps every west, east and
+south pin where it is. It gives the north neighbour a strip of that depth
+across the whole width.
 
 =============================  =====  ============  ======================================
 pins                           edge   layers        placement

@@ -489,16 +489,22 @@ Revision B.
 Revision B
 ~~~~~~~~~~
 
-The north edge moves south by H × (1 − U/48%), with H the base core height and
-U the base utilization measured at sign-off. With H = 290.52 um and U = 44%
-the move is 290.52 × (1 − 44/48) = 24.2 um. The strip is 88 rows (23.76 um),
-the multiple of eight rows nearest to that, so that the north macros' M4 pins
-stay on their tracks. The core becomes 224.856 by 266.76 um inside a die of
-227.016 by 268.92 um, and the same cells fill 47.9% of it. The north macro
-row and the register pins move down with the edge, and the middle band
-becomes ``y`` = 85.1 to 183.8 um, still above the 176 um pin band. West, east
-and south pins keep their coordinates and order, and the register pins keep
-their order.
+The north edge moves south by at least H × (1 − U/48%), with H the base core
+height and U the base utilization measured at sign-off. With H = 290.52 um and
+U = 44% that is 290.52 × (1 − 44/48) = 24.21 um, so the strip is 90 rows
+(24.30 um), the least whole number of rows that covers it. The core becomes
+224.856 by 266.22 um inside a die of 227.016 by 268.38 um (60,926.6 um², at
+most 60,947 um² in the limits), and the same cells fill about 48% of it.
+
+The register pins move down with the edge and keep their order. The north
+macro row moves down with it and then on by 0.036 um, to the first place
+at which the macros' M4 pins lie on their tracks again. Each macro row is
+placed this way: it starts flush with its core edge and steps inward, by
+less than one M4 track pitch (0.048 um), until the pins are on track, so the
+strip's depth is set by the rows alone. In the base outline both rows are on
+track where they start. The middle band becomes ``y`` = 85.1 to 183.3 um,
+still above the 176 um pin band. West, east and south pins keep their
+coordinates and order.
 
 Revision B starts from the base revision's scan-stitched netlist, which is
 not resynthesized. The base revision's placement writes it after the chains
