@@ -54,5 +54,8 @@ for cell in merged.each_cell():
 
 if faults:
     sys.exit(1)
-merged.write(gds_file)
+# no time stamps, so that a rebuild gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, {merged.cells()} cells")
