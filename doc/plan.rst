@@ -465,9 +465,20 @@ Middle band
 The band between the rows (``y`` = 85.1 to 207.6 um, 122.5 um tall) holds the logic
 in data-flow order. The skid buffer is at the west edge, the issue and merge
 stages at the centre between the four bank channels, the dirty list and the
-two next-pointer macros (R0, pins facing west) east of centre, and the window
-and record registers at the east edge. The ``clk_reg`` logic sits below the
-north gap.
+two next-pointer macros east of centre, and the window and record registers
+at the east edge. The ``clk_reg`` logic sits below the north gap.
+
+The next-pointer macros are MY (``u_next[0]``) and R0 (``u_next[1]``), so
+their pin columns face each other over a 10 um channel that holds the lane
+select. The pair is aimed 25 um east of the core centre and centred on the
+90 to 176 um pin band, which puts it at the same place in both outlines.
+Each macro then goes to the nearest place where its pins lie on the M4
+tracks and midway between two M5 tracks. The pins are 24 nm wide on M4 and
+only 24 nm from the macro's own M4 supply bars, and the router reaches them
+from M5. Where an M5 track crosses a pin column, the router drops its vias on
+that track and widens the M4 inward onto the bars, which leaves spacing and
+short markers at every pin. The macros' edges against the sites and rows and
+their halo play no part.
 
 Pins
 ~~~~
