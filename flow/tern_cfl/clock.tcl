@@ -56,10 +56,16 @@ set_dont_touch [get_nets $trunk_net_names]
 # The slot macros are left off while the tree is built, so that it balances
 # the registers alone, and are hung on their own branch after it. clk_reg
 # gets its own tree from its pin in the same call.
+#
+# The port budgets count from the registers' mean arrival, so a port
+# register that the tree leaves late loses that much hold at its input. The
+# tree's skew is bounded to 10 ps, which keeps the gated branches of the
+# skid buffer and the record register within about 5 ps of the mean at
+# every corner.
 foreach inst $rams {
   [$inst findITerm clk] disconnect
 }
-clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells 0] -apply_ndr none
+clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells 0] -apply_ndr none -max_skew 10
 
 # macro branch
 # Both rows are tapped off the trunk where it reaches the band, ahead of
