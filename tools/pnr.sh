@@ -14,6 +14,7 @@ fi
 # laypnr's own settings, which the flow's scripts take through hooks
 export PRE_GLOBAL_ROUTE_TCL=${PRE_GLOBAL_ROUTE_TCL:-tools/pre_global_route.tcl}
 export KEEP_LOGIC_TCL=${KEEP_LOGIC_TCL:-tools/keep_logic.tcl}
+export FINAL_TIMING_TCL=${FINAL_TIMING_TCL:-tools/final_timing.tcl}
 export DETAILED_ROUTE_ARGS=${DETAILED_ROUTE_ARGS:--droute_time_limit 3600}
 
 # Notes that may come while the constraints are read, and say nothing of
