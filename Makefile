@@ -36,7 +36,7 @@ STAGE_COMMON := flow/lib/setup.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl \
   flow/lib/report_clock.tcl flow/lib/report_timing.tcl
 CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
-FINAL_FILES := flow/lib/finish.tcl
+FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
 PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) flow/lib/report%.tcl flow/lib/picture.tcl \
   flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -103,7 +103,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha256
 route: $(BUILD_DIR)/5_route.odb
 
 # fill, final database and DEF, parasitics and reports
-INPUTS_final = $(BUILD_DIR)/5_route.odb $(SDC_FILES) $(STAGE_COMMON) $(FINAL_FILES) $(PNR_FILES)
+INPUTS_final = $(BUILD_DIR)/5_route.odb $(SDC_FILES) $(STAGE_COMMON) $(FINAL_FILES) $(PNR_FILES) $(wildcard tools/final_timing.tcl)
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha256
 	$(PNR) finish
 
