@@ -31,7 +31,9 @@ and is updated as the tests land.
        fix turned off). Run ``test=single_entry``: a push and a pop on one
        edge at offsets −6 to +6, the model's R1 sequence at offsets −1 to +3,
        and three pushes on consecutive edges. Run ``test=bursts``: three
-       pushes in one bank.
+       pushes in one bank. Planted fault
+       ``tests/faults/r1_one_entry_pop.patch`` fails run
+       ``test=single_entry``.
    * - R2
      - An update to a clean slot in bank 0 with an empty list is written at
        edge 5, and later updates to bank 0 hold the bank, so ``rec_valid``
@@ -43,7 +45,8 @@ and is updated as the tests land.
      - Run ``test=latency``: 96 probes with same-bank traffic behind, and
        the write port loading on the write edge, worst 7 cycles. Goal
        ``bench_emit_latency_cycles``, measured at 9 with updates ahead (see
-       R11).
+       R11). Planted fault ``tests/faults/r2_no_fast_path.patch`` fails run
+       ``test=latency`` at 12 cycles.
    * - R3
      - ``SLOTS`` = 768 with bank = index[1:0] sends slot 3 to a missing bank.
        Any three-bank map stalls a read with probability 1/3, giving 0.75
@@ -53,7 +56,9 @@ and is updated as the tests land.
        would need a bank write buffer and a new review.
      - Run ``test=workload`` at ``SLOTS`` = 1,024 (0.796 update per cycle).
        Trial synthesis and placement at 1,024 slots in run records P1 and
-       P2.
+       P2. Planted fault ``tests/faults/r3_three_banks.patch`` (768 slots)
+       fails run ``test=workload`` on the slots above 767 that the testbench
+       still writes, not on the update rate.
    * - R4
      - Uniform input gives r = 1 − r/4 = 0.80, not the 0.83 first planned.
        At that load the emit, blocked behind the head's bank, sends 0.565
@@ -66,7 +71,10 @@ and is updated as the tests land.
        ``bench_updates_per_cycle``. Run ``test=bank_conflicts``: a list
        drains at one record per edge, a single emit read waits at most 7
        edges under a same-bank stream, and a write between pop and read
-       gives no second record.
+       gives no second record. No fault is planted, because every run still
+       passes with the read-ahead taken out. The fast path of R2 keeps the
+       list empty under the workload, and no run bounds the record rate while
+       slots stand in the list.
    * - R5
      - During a counter read ``rst_n`` falls while the acknowledge crosses and
        clears the read-data hold, so ``reg_ack`` rises with ``reg_rdata`` = 0
@@ -76,7 +84,8 @@ and is updated as the tests land.
        synchronized into ``clk``, not by ``rst_n``. A request during a
        ``clk`` reset waits.
      - Run ``test=reset_clk``: ``rst_n`` asserted 0 to 25 ``clk`` cycles
-       after the request of a counter read.
+       after the request of a counter read. Planted fault
+       ``tests/faults/r5_handshake_reset.patch`` fails run ``test=reset_clk``.
    * - R6
      - A counter behind a clock gate enabled by accepts keeps 1,000 through
        ``rst_n``, because ``upd_ready`` is low and the gate never opens. Dirty
@@ -87,7 +96,8 @@ and is updated as the tests land.
      - Run ``test=reset_clk``: counters, flags and list after ``rst_n`` in
        mid-traffic. Four-state simulation of the RTL after reset
        (``make check-reset-rtl``). The same simulation of a netlist is not
-       yet run.
+       yet run. Planted fault ``tests/faults/r6_counter_gate_reset.patch``
+       fails run ``test=reset_clk``.
    * - R7
      - With limit 4 and four records outstanding, a ``clk`` reset clears
        ``OUTSTANDING`` and four new records go out while the engine still
@@ -97,7 +107,8 @@ and is updated as the tests land.
        Software enables the emit once the engine has returned or discarded
        its credits, and returns in between count as credit errors.
      - Run ``test=reset_clk``: ``rst_n`` with eight credits outstanding,
-       then returns of the old credits counted as credit errors.
+       then returns of the old credits counted as credit errors. Planted fault
+       ``tests/faults/r7_emit_kept.patch`` fails run ``test=reset_clk``.
    * - R8
      - A core sized from the first placement at 44% ends at about 45% at
        sign-off and Revision B at about 49%, because taps, hold buffers,
@@ -108,7 +119,9 @@ and is updated as the tests land.
        measured base utilization U.
      - The project's floorplan check at sign-off: 44.00% on the base
        outline sized from the first full pass (run S6). Revision B: not yet
-       run.
+       run. Planted fault ``tests/faults/r8_core_from_placement.patch`` (1,050
+       rows), rebuilt from the floorplan, fails the floorplan check at 45.08%,
+       only 0.08 points outside its tolerance.
    * - R9
      - Tapped from the trunk near the south pin, the south macros lead the
        flops by about 250 ps. A typical-only macro's early clock-to-output
@@ -119,7 +132,9 @@ and is updated as the tests land.
        macros lead the flops by 50 to 150 ps at SS.
      - The project's clock check: slot macros lead the flops by 89.0 to
        118.2 ps at SS. Sign-off hold at SS and FF passes, worst +8.0 ps
-       (run S6).
+       (run S6). Planted fault ``tests/faults/r9_macro_tap_at_pin.patch``,
+       rebuilt from the clock tree, fails the clock check with a south macro
+       lead of 170 ps.
 
 The reviewers also checked these parts and found them sound: forwarding from
 WR and WB after stalls and emit pre-emption, the rule that a read and a write
@@ -146,7 +161,10 @@ both records of the slot leave on the edges that the specification gives,
 and one more write gives one more record. In a copy of the RTL in which the
 fast path sets the flag (in the flag, its clock gate's enable and the flag
 read ahead for WR), the case fails in both variants. The dirty list model
-also covers the deferred entry.
+also covers the deferred entry. Planted fault
+``tests/faults/wb_fast_sets_flag.patch``, in which a deferred fast-path write
+sets the flag and the load from WB clears it, fails run ``test=latency`` in
+both variants.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +187,9 @@ also covers the deferred entry.
        Only the plan's wording changed.
      - Run ``test=reset_clk``: ``rst_n`` asserted 0 to 25 ``clk`` cycles after
        the request of a counter read. With the gate given the ``rst_n``
-       reset in a copy of the RTL, the run fails at 8 to 19 cycles.
+       reset in a copy of the RTL, the run fails at 8 to 19 cycles. Planted
+       fault ``tests/faults/r10_hold_gate_reset.patch`` is that copy and fails
+       run ``test=reset_clk``.
    * - R11
      - The plan kept three of the ten cycles for retiming stages, judged from
        an idle block. With three updates to the same bank ahead, an update
@@ -184,3 +204,6 @@ also covers the deferred entry.
        up to six updates in three banks. Run ``test=latency``: 383 updates in
        bursts to one bank measured, worst 9, against a bound of 9 that the
        run also requires to be reached. With the bound at 8, the run fails.
+       Planted fault ``tests/faults/r11_write_retimed.patch``, which writes
+       the slot one edge later, fails run ``test=latency`` with 10 cycles
+       behind a burst and records one edge late in the list cases.

@@ -1,0 +1,65 @@
+# R1, pop from a one-entry list
+[[fault]]
+patch = "tests/faults/r1_one_entry_pop.patch"
+fails = "bench:run/test=single_entry"
+
+# R2, empty-list fast path
+[[fault]]
+patch = "tests/faults/r2_no_fast_path.patch"
+fails = "bench:run/test=latency"
+
+# R3, three banks
+[[fault]]
+patch = "tests/faults/r3_three_banks.patch"
+fails = "bench:run/test=workload"
+
+# R5, handshake reset
+[[fault]]
+patch = "tests/faults/r5_handshake_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# R6, counter gate reset
+[[fault]]
+patch = "tests/faults/r6_counter_gate_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# R7, emit enable through reset
+[[fault]]
+patch = "tests/faults/r7_emit_kept.patch"
+fails = "bench:run/test=reset_clk"
+
+# R8, core sized from placement
+# The layout is rebuilt from the floorplan and judged at the final stage.
+[[fault]]
+name = "r8_core_from_placement"
+patch = "tests/faults/r8_core_from_placement.patch"
+build = "make final THREADS=2"
+command = "make check-floorplan-final OWN_STAGE=6_final"
+says = "1 failed (utilization)"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/6_final.def"]
+
+# R9, macro clock tap
+# The layout is rebuilt from the clock tree and judged at the final stage.
+[[fault]]
+name = "r9_macro_tap_at_pin"
+patch = "tests/faults/r9_macro_tap_at_pin.patch"
+build = "make final THREADS=2"
+command = "make check-clock OWN_STAGE=6_final || { grep '^FAIL' build/tern_cfl/own_checks/clock.log; exit 1; }"
+says = "leads the flops by"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/6_final.def", "build/tern_cfl/6_final.spef"]
+
+# R10, read-data hold gate
+[[fault]]
+patch = "tests/faults/r10_hold_gate_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# R11, stage inside the read-to-write span
+[[fault]]
+patch = "tests/faults/r11_write_retimed.patch"
+fails = "bench:run/test=latency"
+
+# WB rewrite case of the second review
+[[fault]]
+patch = "tests/faults/wb_fast_sets_flag.patch"
+fails = "bench:run/test=latency"
