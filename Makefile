@@ -25,7 +25,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -37,8 +37,9 @@ STAGE_COMMON := flow/lib/setup.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl \
 CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
 FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
-PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) flow/lib/report%.tcl flow/lib/picture.tcl \
-  flow/lib/views.tcl,$(FLOW_FILES))
+ECO_FILES := flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl
+PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) flow/lib/report%.tcl \
+  flow/lib/picture.tcl flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
 # stage stamps
@@ -114,15 +115,42 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
 final: $(BUILD_DIR)/6_final.odb
 
-# GDS, merged by KLayout from the final DEF and the cells' layouts
+# ECO on the final layout
+# Each revision applies its own change list to the routed and filled
+# layout, and only the nets that the stage lists as touched may differ from
+# the final DEF. The stage's output is the layout that is signed off and
+# handed over, also when its list is empty.
+ECO_CHANGES := eco/$(CONFIG_NAME).changes
+INPUTS_eco = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(ECO_CHANGES) $(SDC_FILES) $(STAGE_COMMON) \
+  $(ECO_FILES) flow/lib/extract.tcl $(wildcard tools/final_timing.tcl) $(ROUTE_FILES) $(ROUTE_HOOKS) $(PNR_FILES)
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha256
+	$(PNR) eco
+
+$(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/reports/eco.nets: $(BUILD_DIR)/7_eco.odb
+	@test -f $@
+
+ECO_WIRES = $(BUILD_DIR)/reports/eco.wires.txt
+$(ECO_WIRES): $(BUILD_DIR)/6_final.def $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/reports/eco.nets scripts/def_wires.py
+	python3 scripts/def_wires.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/7_eco.def \
+	  --allowed $(BUILD_DIR)/reports/eco.nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+eco: $(BUILD_DIR)/7_eco.odb $(ECO_WIRES)
+
+# the layout that is signed off and handed over
+LAYOUT := 7_eco
+export LAYOUT
+
+# GDS, merged by KLayout from the DEF and the cells' layouts
 GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-INPUTS_gds = $(BUILD_DIR)/6_final.def flow/lib/gds.py
-$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha256
-	klayout -b -r flow/lib/gds.py -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ -rd cells="$(GDS_CELLS)" \
+INPUTS_gds = $(BUILD_DIR)/$(LAYOUT).def flow/lib/gds.py
+$(BUILD_DIR)/$(LAYOUT).gds: $(STAMPS)/gds.sha256
+	klayout -b -r flow/lib/gds.py -rd def_file=$(BUILD_DIR)/$(LAYOUT).def -rd gds_file=$@ -rd cells="$(GDS_CELLS)" \
 	  -rd allow_empty='fake.*' > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 	@tail -n 3 $(BUILD_DIR)/logs/gds.log
 
-gds: $(BUILD_DIR)/6_final.gds
+gds: $(BUILD_DIR)/$(LAYOUT).gds
 
 # hand-off views
 # Each view is written in a session of its own, because with several
@@ -132,7 +160,7 @@ VIEW_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_NAMES := $(VIEW_CORNERS) $(VIEW_MODES)
-$(foreach view,$(VIEW_NAMES),$(eval INPUTS_view_$(view) = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+$(foreach view,$(VIEW_NAMES),$(eval INPUTS_view_$(view) = $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/$(LAYOUT).spef \
   flow/lib/views.tcl $(SDC_FILES) $(STAGE_COMMON) $(PNR_FILES)))
 
 .SECONDARY: $(foreach view,$(VIEW_NAMES),$(STAMPS)/view_$(view).sha256)
@@ -148,7 +176,7 @@ $(VIEW_DIR)/$(BLOCK)_%.sdc: $(STAMPS)/view_%.sha256
 $(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DIR)/$(BLOCK)_slow.lib
 	@test -f $@
 
-$(VIEW_DIR)/$(BLOCK).%: $(BUILD_DIR)/6_final.%
+$(VIEW_DIR)/$(BLOCK).%: $(BUILD_DIR)/$(LAYOUT).%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -158,9 +186,19 @@ VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
 
 views: $(VIEWS)
 
+# The abstract, the timing models and the constraints are committed in
+# handoff/, one folder a revision, and sign-off holds them equal to the
+# views just built.
+HANDOFF_DIR := handoff/$(CONFIG_NAME)
+HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc,$(VIEWS))
+
+handoff: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
+
 # feed points of the grid at the bump sites over the block, for sign-off
 POWER_SOURCES := signoff/$(CONFIG_NAME)_power.toml
-$(POWER_SOURCES): $(BUILD_DIR)/6_final.def flow/lib/power_sources.py
+$(POWER_SOURCES): $(BUILD_DIR)/$(LAYOUT).def flow/lib/power_sources.py
 	python3 flow/lib/power_sources.py $< $@
 
 power-sources: $(POWER_SOURCES)
@@ -173,7 +211,7 @@ STAGE ?= 3_place
 picture: $(BUILD_DIR)/reports/$(STAGE).png
 
 # the README's picture, from the final layout
-doc/layout.png: $(BUILD_DIR)/reports/6_final.png
+doc/layout.png: $(BUILD_DIR)/reports/$(LAYOUT).png
 	cp $< $@
 
 equiv: $(EQUIV_RESULT)
@@ -203,7 +241,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 # Each check runs on the layout of OWN_STAGE and writes one line with its
 # verdict and figure. A file that the stage lacks fails the check, so that
 # an older stage is never checked in its place, and no layout is rebuilt.
-OWN_STAGE ?= 6_final
+OWN_STAGE ?= $(LAYOUT)
 OWN_DIR = $(BUILD_DIR)/own_checks
 OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(BUILD_DIR)/$(OWN_STAGE).v
@@ -240,7 +278,7 @@ check-cells:
 # run's layout/final.v and parasitics/*.spef, can be named instead in
 # CLOCK_NETLIST and CLOCK_SPEF. CLOCK_IDEAL = 1 leaves the clocks ideal,
 # which only tries the scripts on a design without a tree.
-CLOCK_SPEF ?= $(if $(filter 6_final,$(OWN_STAGE)),$(BUILD_DIR)/6_final.spef)
+CLOCK_SPEF ?= $(if $(filter 6_final $(LAYOUT),$(OWN_STAGE)),$(BUILD_DIR)/$(OWN_STAGE).spef)
 CLOCK_NETLIST ?=
 CLOCK_IDEAL ?= 0
 CLOCK_REPORT = $(OWN_DIR)/clock_arrivals.rpt
@@ -307,11 +345,14 @@ ci:
 # project's own checks, which run whatever the command's verdict.
 SIGNOFF_OUT ?= build/signoff/$(CONFIG_NAME)
 SIGNOFF_ARGS ?=
-signoff: gds $(POWER_SOURCES) $(BUILD_DIR)/6_final.v views
-	$(MAKE) --no-print-directory picture STAGE=6_final
+signoff: gds $(ECO_WIRES) $(POWER_SOURCES) $(BUILD_DIR)/$(LAYOUT).v views
+	$(MAKE) --no-print-directory picture STAGE=$(LAYOUT)
 	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The ECO stage and sign-off on its output, which is what make signoff runs.
+eco-signoff: signoff
 
 # Both revisions, one after the other, with every view and record. Revision
 # B runs whatever the base revision's verdict, and the target fails if

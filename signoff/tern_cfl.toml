@@ -2,7 +2,25 @@
 # flow/lib/power_sources.py.
 include = ["signoff/tern_cfl.limits.toml", "signoff/tern_cfl_common.toml", "signoff/tern_cfl_power.toml", "signoff/tern_cfl_faults.toml"]
 
+# The layout is the ECO stage's output. Sign-off of the layout ahead of the
+# stage, which the stage's change list comes from, takes -D layout=6_final.
+[vars]
+layout = "7_eco"
+
 [files]
 synth = "build/tern_cfl/1_synth.v"
-def = "build/tern_cfl/6_final.def"
-gds = "build/tern_cfl/6_final.gds"
+def = "build/tern_cfl/$layout.def"
+gds = "build/tern_cfl/$layout.gds"
+
+# committed hand-off views, see make handoff
+[[rebuilt]]
+committed = "handoff/tern_cfl/*.lef"
+built = "build/tern_cfl/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tern_cfl/*.lib"
+built = "build/tern_cfl/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tern_cfl/*.sdc"
+built = "build/tern_cfl/views/*.sdc"

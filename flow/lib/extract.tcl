@@ -1,6 +1,6 @@
 set block [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "tern_cfl"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
-set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "6_final"}]
+set layout $::env(EXTRACT_LAYOUT)
 source flow/$block/setup.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

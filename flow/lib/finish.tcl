@@ -36,7 +36,7 @@ write_def $build_dir/6_final.def
 # own extraction prices the wide wires of the clock trunk by their width and
 # reads about 6% more capacitance elsewhere, which put fast-corner hold at an
 # input 3.5 ps above sign-off's.
-exec openroad -no_splash -no_init -exit flow/lib/extract.tcl >& $build_dir/logs/extract.log
+exec env EXTRACT_LAYOUT=6_final openroad -no_splash -no_init -exit flow/lib/extract.tcl >& $build_dir/logs/extract.log
 read_spef $build_dir/6_final.spef
 
 # constraints
