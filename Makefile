@@ -25,7 +25,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff release
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -360,6 +360,17 @@ eco-signoff: signoff
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
+	exit $$status
+
+# The release: both revisions built from committed files and signed off
+# with the release bars, then the sums of what is handed over but not
+# committed. It is run from a clean checkout with build/ empty.
+RELEASE_SUMS := build/release.sha256
+RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/$(LAYOUT).,odb def gds v spef))
+
+release:
+	status=0; $(MAKE) --no-print-directory signoff-all SIGNOFF_ARGS=--release || status=1; \
+	sha256sum $(RELEASE_FILES) | tee $(RELEASE_SUMS); \
 	exit $$status
 
 clean:

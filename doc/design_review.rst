@@ -207,3 +207,116 @@ both variants.
        Planted fault ``tests/faults/r11_write_retimed.patch``, which writes
        the slot one edge later, fails run ``test=latency`` with 10 cycles
        behind a burst and records one edge late in the list cases.
+
+Review of the implementation
+----------------------------
+
+After both outlines first passed sign-off (runs S8 and B3) the landed
+design was read again against the requirements and the plan, without a
+run. Six findings came back. The limits changed with them: each revision's
+outline became a goal on its die area, and the cell ceiling became 70,000,
+twice the planned size of about 35,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - Revision B's strip was 88 rows (23.76 um), rounded down to a multiple
+       of eight rows to keep the north macros' M4 pins on track. Raising
+       utilization from 44% to 48% needs 290.52 × (1 − 44/48) = 24.21 um,
+       so the neighbour was 0.45 um short, and the die (61,049 um²) missed
+       the goal of 60,947 um².
+     - high
+     - The strip is 90 rows (24.30 um): core 224.856 × 266.22 um, die
+       227.016 × 268.38 um (60,926.6 um²). Each macro row starts flush with
+       its core edge and steps inward to the first place where its M4 pins
+       are on track, so the north row sits 0.036 um below the new edge and
+       the track grid no longer sets the strip.
+     - Goal ``die_area_um2`` in Revision B's sign-off (run B4). The
+       project's floorplan check holds the strip to whole rows and the
+       required depth, the north row to the base's pin tracks, and the
+       pins and macros to the base. B3's 88-row layout fails it.
+       Planted fault ``tests/faults/i1_revb_strip_88_rows.patch`` (88
+       rows, core 224.856 × 266.76 um), with both revisions placed
+       again, fails the floorplan check against the base revision on the
+       outline, a 23.76 um strip where at least 24.21 um is needed.
+   * - I2
+     - Revision B's worst hold was +0.2 ps at FF, from ``upd_data[7]`` into
+       the skid buffer, while the flow's own timing read +5.7 ps there. Flat
+       timing of the chip's top reads hold inside a block 4 to 6 ps worse on
+       this kit, which would make it negative.
+     - high
+     - The clock tree's skew is bounded to 10 ps, which keeps the skid
+       buffer's and the record register's gated branches near the mean
+       arrival that the port budgets count from. The final stage extracts as
+       sign-off does and reads the constraints after the parasitics. The ECO
+       stage lifts every endpoint under 6 ps of sign-off hold at FF or SS to
+       6 ps.
+     - Port skew in sign-off's clock check: Revision B 10.6 to 6.1 ps, base
+       8.0 to 8.1 ps, worst port hold +0.2 to +6.6 ps and +8.0 to +10.9 ps
+       (run K1). The gap between the flow's final timing and sign-off's on
+       the 50 worst endpoints, 1.7 to 0.1 ps at FF hold and 5.8 to 1.1 ps
+       at SS setup (run X1). The ECO runs E1 and E2.
+       No fault is planted: no check fails at a hold slack between 0 and
+       6 ps, and the tree's bound and the extraction change figures that
+       only the runs above judge.
+   * - I3
+     - About 7,000 hold buffers, a fifth of the placed cells, with no count
+       of what they serve.
+     - medium
+     - Counted by class from the layout. Most (about 60%) sit on scan links
+       between flops behind different clock gates, where the derate on the
+       clock paths that the two flops do not share leaves a link with no
+       logic about 3 ps short of the repair's 10 ps margin. Recovering them,
+       for example by ordering the chains by clock gate, is left for a later
+       release.
+     - Run H2, with ``scripts/hold_buffers.tcl`` on each final layout.
+       No fault is planted, since the finding is a count and no check
+       bounds it.
+   * - I4
+     - The flow had no ECO file and no scripted ECO stage, which the
+       statement of work's flow names.
+     - medium
+     - ``flow/tern_cfl/eco.tcl`` and the stage ``flow/lib/eco.tcl``, which
+       apply a change list to the routed layout, reroute only the touched
+       nets and refill. Its output is the layout that is signed off and
+       handed over. ``make eco-signoff`` (the same as ``make signoff``)
+       runs it and sign-off on its output.
+     - Runs E1 (B3, three endpoints) and E2 (both final layouts): the DEF
+       comparison shows only the listed nets changed, and Revision B keeps
+       ``[frozen]``.
+       Planted fault ``tests/faults/i4_eco_cut_net_unlisted.patch``,
+       which adds one hold item and lists only the nets that the edited
+       cells drive, fails ``make eco`` at the DEF comparison, because
+       the net that the new hold cell cuts is rerouted but left off the
+       touched list.
+   * - I5
+     - The next-pointer macros stood at a remembered offset from the core's
+       corner, because 0.27 um further west and 2.16 um lower their pins left
+       274 router markers, with no cause found.
+     - medium
+     - The cause is the M5 track grid: an M5 track across a pin column makes
+       the router drop its vias there and widen the M4 onto the macro's own
+       supply bars 24 nm away. Each macro now goes to the nearest place
+       where its pins lie on M4 tracks and midway between two M5 tracks.
+     - Run F3: the failing position reproduced (183 markers), and seven
+       placements by the rule routed clean, in both outlines, among them the
+       rule's own place that both final layouts use.
+       Planted fault ``tests/faults/i5_list_macro_on_track.patch``,
+       which snaps the next-pointer macros so that an M5 track runs 14
+       nm inside their pins, rebuilt from the floorplan, fails detailed
+       routing with 106 markers, 104 of them at the ``u_next[0]`` pin
+       column.
+   * - I6
+     - No planted fault stood for the review findings, and the hand-off views
+       were not committed.
+     - medium
+     - ``[[fault]]`` entries for each finding that a change can bring back,
+       and the views committed in ``handoff/`` with ``[[rebuilt]]`` entries.
+     - Sign-off's ``faults`` and ``rebuilt`` checks in the release run.

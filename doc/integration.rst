@@ -56,7 +56,14 @@ ports               external delay     clock
 ==================  =================  ======================
 
 Every input is expected to be driven by a cell no stronger than
-``BUFx2_ASAP7_75t_L`` and every output to see 4 fF. ``clk_reg`` is
+``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
+
+Hold inside the block has read 4 to 6 ps worse in flat timing of a chip's
+top than in the block alone on this kit. Each revision is therefore handed
+over with at least 6 ps of hold slack at every endpoint at SS and FF in both
+modes, and the chip should time the block flat, with its SPEF, rather than
+rely on that margin. The ECO stage of the block's flow lifts any endpoint
+that its sign-off finds under 6 ps. ``clk_reg`` is
 asynchronous to ``clk``. Both resets are asynchronous and are synchronized
 inside the block. A reset pulse must last at least four cycles of its clock.
 
@@ -91,9 +98,16 @@ pin straight to its domain, past the synchronizer.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the base outline into
+Each revision is delivered with the same set of views. The abstract, the
+timing models and the constraints are committed in ``handoff/tern_cfl`` and
+``handoff/tern_cfl_revb``, and sign-off holds them equal to the views that
+a build makes. The layout, netlist and parasitics are built, not committed:
+``make views`` writes all the views of the base outline into
 ``build/tern_cfl/views``, and ``make REVISION=revb views`` those of Revision B
-into ``build/tern_cfl_revb/views``.
+into ``build/tern_cfl_revb/views``. Both revisions have the same pins, pin
+names and timing arcs, so the chip can take either one in the same place
+after the north neighbour's strip is settled. The views are those of the
+layout after the ECO stage.
 
 ===================================  ==================================================
 file                                 contents

@@ -7,7 +7,8 @@ the worst of both modes at FF, in ps. Area is the standard-cell area with
 taps, without the 22,906 um2 of macros. A record of each run stands beside
 this table. ``signoff.csv`` holds the main figures of the last whole
 sign-off run of each revision, written by the sign-off command. Runs whose
-names begin with B are of Revision B.
+names begin with B are of Revision B. Run H2 counts the hold buffers of the
+layouts by class and is not a run of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,66 @@ names begin with B are of Revision B.
      - 0
      - 5,636 (cells)
      - b1_revision_b.rst
+   * - F3
+     - routing, probe runs at 4 threads (base and Revision B)
+     - +49.2 (flow, rule's place)
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0 at the rule's place, 183 to 411 markers elsewhere
+     - not recorded
+     - f3_list_macro_pins.rst
+   * - K1
+     - routing, fill, probe runs at 4 threads (Revision B)
+     - +48.2, +71.8 (flow)
+     - 0
+     - +4.0, +9.0 (flow)
+     - 0
+     - 0
+     - not recorded
+     - k1_port_register_skew.rst
+   * - X1
+     - final stage on copies of B3 (both outlines)
+     - +66.1, +62.6 (flow, agrees with sign-off)
+     - 0
+     - -0.2, +7.9 (flow)
+     - not run
+     - 0
+     - unchanged
+     - x1_final_extraction.rst
+   * - E1
+     - ECO stage on B3 (Revision B), sign-off timing
+     - +66.2
+     - 0
+     - +6.4
+     - not run
+     - 0 (sign-off routing)
+     - B3 and 3 cells
+     - e1_eco_stage.rst
+   * - E2
+     - ECO stage in the flow, both outlines
+     - as S9 and B4
+     - 0
+     - +8.9, +6.6
+     - not run
+     - 0
+     - 0 and 2 cells added
+     - e1_eco_stage.rst
+   * - S9
+     - whole sign-off, PASS
+     - +57.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,630 (cells)
+     - s9_b4_closure.rst
+   * - B4
+     - Revision B, whole sign-off, PASS
+     - +46.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,689 (cells)
+     - s9_b4_closure.rst

@@ -63,3 +63,37 @@ fails = "bench:run/test=latency"
 [[fault]]
 patch = "tests/faults/wb_fast_sets_flag.patch"
 fails = "bench:run/test=latency"
+
+# I1, Revision B's strip
+# Both revisions are placed again, and Revision B is judged against the base.
+[[fault]]
+name = "i1_revb_strip_88_rows"
+patch = "tests/faults/i1_revb_strip_88_rows.patch"
+build = "make REVISION=revb BUILD_DIR=build/tern_cfl_revb place THREADS=2"
+command = "make check-floorplan-revb THREADS=2"
+says = "FAIL outline"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/3_place.def", "build/tern_cfl/3_scan.v", "build/tern_cfl/reports/place.scan_chains.tsv",
+         "build/tern_cfl_revb/2_floorplan.odb", "build/tern_cfl_revb/3_place.odb", "build/tern_cfl_revb/3_place.def"]
+
+# I4, nets that the ECO stage touches
+# The stage runs on the final layout with one hold item, and the DEF
+# comparison follows it.
+[[fault]]
+name = "i4_eco_cut_net_unlisted"
+patch = "tests/faults/i4_eco_cut_net_unlisted.patch"
+command = "make eco THREADS=2"
+says = "def_wires: FAIL"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/4_cts.odb", "build/tern_cfl/5_route.odb", "build/tern_cfl/6_final.odb",
+         "build/tern_cfl/6_final.def", "build/tern_cfl/6_final.spef"]
+
+# I5, next-pointer macros against the M5 tracks
+# The layout is rebuilt from the floorplan through detailed routing.
+[[fault]]
+name = "i5_list_macro_on_track"
+patch = "tests/faults/i5_list_macro_on_track.patch"
+command = "make route THREADS=2"
+says = "routing left"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/4_cts.odb", "build/tern_cfl/5_route.odb"]

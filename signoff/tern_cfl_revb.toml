@@ -1,7 +1,7 @@
 # Revision B lays out the base revision's scan netlist again in an outline
 # 24.30 um shorter. The feed points of the grid are generated from its final
 # DEF, see flow/lib/power_sources.py.
-include = ["signoff/tern_cfl_revb.limits.toml", "signoff/tern_cfl_common.toml", "signoff/tern_cfl_revb_power.toml"]
+include = ["signoff/tern_cfl_revb.limits.toml", "signoff/tern_cfl_common.toml", "signoff/tern_cfl_revb_power.toml", "signoff/tern_cfl_faults.toml"]
 
 # The layout is the ECO stage's output. Sign-off of the layout ahead of the
 # stage, which the stage's change list comes from, takes -D layout=6_final.

@@ -23,3 +23,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$layout.spef
+
+# The extractor dates its SPEF. The date is blanked, so that a rebuild
+# gives the same file.
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $build_dir/$layout.spef
