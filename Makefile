@@ -25,7 +25,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff release
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff release hold-buffers
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -304,6 +304,14 @@ check-views:
 	$(call own_check,views,$(VIEW_DIR),\
 	  $(foreach file,$(VIEWS),$(call need,$(file)) &&) python3 scripts/check_views.py $(VIEW_DIR) --top $(BLOCK) \
 	  | awk '{ print } /^view check: / { verdict = $$0 } END { print "summary: " verdict }')
+
+# hold buffers of the layout by the paths that they serve, for run records
+HOLD_REPORT = $(BUILD_DIR)/reports/hold_buffers.rpt
+hold-buffers:
+	HOLD_DEF=$(OWN_DEF) HOLD_SPEF=$(BUILD_DIR)/$(OWN_STAGE).spef HOLD_REPORT=$(HOLD_REPORT) \
+	  HOLD_ROWS=$(BUILD_DIR)/reports/hold_buffers.tsv openroad -no_init -exit scripts/hold_buffers.tcl \
+	  > $(BUILD_DIR)/logs/hold_buffers.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/hold_buffers.log; exit 1; }
+	@cat $(HOLD_REPORT)
 
 own-checks:
 	@mkdir -p $(OWN_DIR) $(dir $(OWN_REPORT))

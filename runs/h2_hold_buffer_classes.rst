@@ -10,9 +10,9 @@ clock tree and 2,191 on global routes; Revision B: 5,150 and 2,253). None of
 them is removed after global routing, since 5_1_grt, 5_route and 6_final hold
 the same count.
 
-The count by class comes from ``scripts/hold_buffers.tcl`` (kept for now in
-``/tmp/tern/hold_scripts/``), run by ``openroad -no_init -exit`` from the
-repository root on each final DEF and SPEF at FF, with the functional and
+The count by class comes from ``scripts/hold_buffers.tcl`` (``make
+hold-buffers``), run by ``openroad -no_init -exit`` from the repository root
+on each final DEF and SPEF at FF, with the functional and
 shift constraints. Each buffer is followed forward through buffers and
 inverters to the endpoints that it serves, and the timer's worst hold path
 into each endpoint gives the start point, the clock branches and the
