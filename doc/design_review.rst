@@ -118,8 +118,8 @@ and is updated as the tests land.
        pass. Revision B moves the north edge by H × (1 − U/48%) from the
        measured base utilization U.
      - The project's floorplan check at sign-off: 44.00% on the base
-       outline sized from the first full pass (run S6). Revision B: not yet
-       run. Planted fault ``tests/faults/r8_core_from_placement.patch`` (1,050
+       outline sized from the first full pass (run S6), 44.01% in run S9,
+       and 48.10% in Revision B's 90-row outline (run B4). Planted fault ``tests/faults/r8_core_from_placement.patch`` (1,050
        rows), rebuilt from the floorplan, fails the floorplan check at 45.08%,
        only 0.08 points outside its tolerance.
    * - R9

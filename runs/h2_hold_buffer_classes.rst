@@ -1,7 +1,8 @@
-Hold buffers by class
-=====================
+H2: hold buffers by class
+=========================
 
-Tern-CFL carries 7,670 hold buffers in the base layout and 7,403 in
+The first part of this record counts the B3 layouts (runs S8 and B3), the
+second the final layouts of runs S9 and B4. In B3, Tern-CFL carries 7,670 hold buffers in the base layout and 7,403 in
 Revision B, about a fifth of the placed cells. The repair names each buffer
 it inserts for hold ``hold`` and a number, and no other step uses that name.
 Counted that way, the final DEF of each revision agrees exactly with the sum
@@ -301,3 +302,72 @@ functional mode, where the clock edges are the same, and the shift mode
 adds only its port paths. The lockup latch link and the chain heads fed from
 ``scan_in`` on gated flops are not timed in either mode. The macro figures
 rest on typical-only macro models and are estimates.
+
+Final layouts (S9 and B4)
+-------------------------
+
+The script ran again on the ECO layouts of S9 and B4 (``7_eco``), in mode
+``func`` alone. The run with both modes on the base layout timed out after
+25 minutes in its ``shift`` pass, which was not looked into, so the scan
+inputs fed from ``scan_in`` are not timed here. In Revision B the logs
+report 7,983 buffers inserted and the layout holds 7,942 named ``hold``:
+41 were removed by later repair. The script stops on that difference, as it
+should, after writing its table, which covers the 7,942 that remain.
+
+.. list-table:: Hold buffers by class, final layouts, FF, medians in ps
+   :header-rows: 1
+
+   * - class
+     - base buffers
+     - base skew (derated)
+     - base slack
+     - Revision B buffers
+     - Revision B skew (derated)
+     - Revision B slack
+   * - a, scan link within one branch
+     - 29
+     - 7.4
+     - 23.5
+     - 41
+     - 9.0
+     - 24.2
+   * - b, scan link across branches
+     - 4,628
+     - 13.5
+     - 20.1
+     - 4,919
+     - 12.8
+     - 20.6
+   * - c, macro input
+     - 44
+     - 6.0
+     - 28.9
+     - 55
+     - 8.3
+     - 34.4
+   * - d, input port
+     - 1,726
+     - 30.3
+     - 21.7
+     - 1,543
+     - 28.5
+     - 20.0
+   * - e, functional
+     - 970
+     - 12.4
+     - 26.2
+     - 1,366
+     - 15.6
+     - 23.6
+   * - no timed path in ``func``
+     - 3
+     -
+     -
+     - 18
+     -
+     -
+
+The classes keep their shares: scan links across clock-gate branches are
+about 60% in both revisions, and the cause is the same. The skew bound of
+run K1 left the derated skew of those links at about 13 ps (13.7 ps in B3's
+base layout, 13.5 ps now), so it neither caused nor cured them.
