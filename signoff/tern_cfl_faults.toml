@@ -1,3 +1,7 @@
+# Both revisions' configurations plant these faults. The layout faults name
+# the base revision's build in their own commands, so that they do not take
+# Revision B's from the environment of Revision B's sign-off.
+
 # R1, pop from a one-entry list
 [[fault]]
 patch = "tests/faults/r1_one_entry_pop.patch"
@@ -33,8 +37,8 @@ fails = "bench:run/test=reset_clk"
 [[fault]]
 name = "r8_core_from_placement"
 patch = "tests/faults/r8_core_from_placement.patch"
-build = "make final THREADS=2"
-command = "make check-floorplan-final OWN_STAGE=6_final"
+build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make final THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-floorplan-final OWN_STAGE=6_final"
 says = "1 failed (utilization)"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/6_final.def"]
 
@@ -43,8 +47,8 @@ needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/6_final.def"]
 [[fault]]
 name = "r9_macro_tap_at_pin"
 patch = "tests/faults/r9_macro_tap_at_pin.patch"
-build = "make final THREADS=2"
-command = "make check-clock OWN_STAGE=6_final || { grep '^FAIL' build/tern_cfl/own_checks/clock.log; exit 1; }"
+build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make final THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-clock OWN_STAGE=6_final || { grep '^FAIL' build/tern_cfl/own_checks/clock.log; exit 1; }"
 says = "leads the flops by"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
          "build/tern_cfl/6_final.def", "build/tern_cfl/6_final.spef"]
@@ -69,8 +73,8 @@ fails = "bench:run/test=latency"
 [[fault]]
 name = "i1_revb_strip_88_rows"
 patch = "tests/faults/i1_revb_strip_88_rows.patch"
-build = "make REVISION=revb BUILD_DIR=build/tern_cfl_revb place THREADS=2"
-command = "make check-floorplan-revb THREADS=2"
+build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make REVISION=revb BUILD_DIR=build/tern_cfl_revb place THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-floorplan-revb THREADS=2"
 says = "FAIL outline"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
          "build/tern_cfl/3_place.def", "build/tern_cfl/3_scan.v", "build/tern_cfl/reports/place.scan_chains.tsv",
@@ -82,7 +86,7 @@ needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/te
 [[fault]]
 name = "i4_eco_cut_net_unlisted"
 patch = "tests/faults/i4_eco_cut_net_unlisted.patch"
-command = "make eco THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make eco THREADS=2"
 says = "def_wires: FAIL"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
          "build/tern_cfl/4_cts.odb", "build/tern_cfl/5_route.odb", "build/tern_cfl/6_final.odb",
@@ -93,7 +97,7 @@ needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/te
 [[fault]]
 name = "i5_list_macro_on_track"
 patch = "tests/faults/i5_list_macro_on_track.patch"
-command = "make route THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make route THREADS=2"
 says = "routing left"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
          "build/tern_cfl/4_cts.odb", "build/tern_cfl/5_route.odb"]
