@@ -353,9 +353,14 @@ ci:
 # project's own checks, which run whatever the command's verdict.
 SIGNOFF_OUT ?= build/signoff/$(CONFIG_NAME)
 SIGNOFF_ARGS ?=
+# The sign-off command builds the planted faults with make in copies of the
+# project, so it runs without this make's revision and variables, which
+# would otherwise pass to those builds through the environment.
+SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u REVISION -u BUILD_DIR -u START_NETLIST
+
 signoff: gds $(ECO_WIRES) $(POWER_SOURCES) $(BUILD_DIR)/$(LAYOUT).v views
 	$(MAKE) --no-print-directory picture STAGE=$(LAYOUT)
-	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; $(SIGNOFF_ENV) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
