@@ -256,3 +256,30 @@ layouts by class and is not a run of the flow.
      - 0
      - 5,689 (cells)
      - s9_b4_closure.rst
+   * - R1
+     - release run, base PASS, Revision B FAIL (faults)
+     - +57.4, +46.4
+     - 0
+     - +8.9, +6.6
+     - 0
+     - 0
+     - as S9 and B4
+     - r1_release.rst
+   * - R2
+     - release run, base PASS, Revision B FAIL (faults)
+     - +57.4, +46.4
+     - 0
+     - +8.9, +6.6
+     - 0
+     - 0
+     - as S9 and B4
+     - r1_release.rst
+   * - R3
+     - release run, PASS for both
+     - +57.4, +46.4
+     - 0
+     - +8.9, +6.6
+     - 0
+     - 0
+     - as S9 and B4
+     - r1_release.rst

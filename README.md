@@ -13,61 +13,68 @@ two-port macros. The block is implemented flat in ASAP7 at 1.03125 GHz
 
 ## Status
 
-Both outlines are signed off. `make signoff-all` on commit `5b338f5` ran the
-whole sign-off of both (runs S8 and B3) and gave SIGNOFF PASS for each, and
-every one of the project's own checks, the hand-off views included, passed
-on both layouts. Their figures equal those of runs S7 and B2 on commit
-`b1ac8b7`, since the layouts did not change. `signoff/pending` is
-empty. The hand-off views (LEF abstract, Liberty models at SS, TT and FF,
-netlist, SPEF, constraints by mode, GDS) are built by `make views` and pass
-the project's view check on both layouts. An ECO stage and the release are
-not started. The RTL is frozen at `95b25e0`. The figures below come from
-runs S8 and B3 (equal to S7 and B2); `runs/README.rst` lists every run and its
+Release 1.0 covers both revisions at commit `fdb3cc2`. Its release run
+(R3), `make release` from a clean clone with an empty `build/`, gave
+SIGNOFF PASS with the release bars for the base revision and for Revision
+B, with every planted fault caught, the committed views rebuilt equal, the
+record compared, and every one of the project's own checks passed on both
+layouts. No item is pending, so there is no `signoff/pending` file.
+`doc/release.rst` lists what is delivered, how to rebuild it, the sums of
+the built files, and what is estimated or open. The RTL is frozen at `95b25e0`.
+
+The two revisions' limits are the same but for the outline: each limits
+file holds its own die area as a goal (66,450 um2 and 60,947 um2), and
+nothing else differs. The layouts that are signed off and handed over are
+the output of the ECO stage (`7_eco`), whose change list is empty for the
+base and lifts two scan-chain heads in Revision B (run E2). The figures
+below come from runs S9 and B4 on commit `266588d`, unless a row names
+another run. The release run built the same layouts, file for file, and
+compared its figures with theirs. `runs/README.rst` lists every run and its
 record.
 
 ## Targets and results
 
-| target | specification | base outline (S8) | Revision B (B3) |
+| target | specification | base outline (S9) | Revision B (B4) |
 |---|---|---|---|
-| main clock, setup (func) | 969.7 ps, 30 ps uncertainty, 5% OCV | +62.7 ps at SS, +216.4 at TT, +267.1 at FF | +66.2 ps at SS, +202.8 at TT, +256.0 at FF |
-| hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +27.5 at SS | +0.2 ps worst (FF), +20.9 at SS |
+| main clock, setup (func) | 969.7 ps, 30 ps uncertainty, 5% OCV | +57.4 ps at SS, +207.7 at TT, +260.1 at FF | +46.4 ps at SS, +197.2 at TT, +252.0 at FF |
+| hold, both modes | 8 ps uncertainty, SS and FF | +8.9 ps worst (FF), +26.5 at SS | +6.6 ps worst (FF), +24.9 at SS |
+| hold left for the chip (integration notes) | 6 ps at every endpoint, SS and FF | met, ECO list empty | met after the ECO stage (2 endpoints lifted) |
 | register-port clock | 5 ns, 150 ps uncertainty, asynchronous | met; crossings pass | met; crossings pass |
-| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +846 ps | both timed; shift setup +837 ps |
-| port budgets | 390 / 440 / 485 ps, 2.0 ns on `reg_*` | sdc and slack pass; port skew 8.0 ps | pass; port skew 10.6 ps |
-| insertion delay of `clk` | 350 ps or less, every sink (own check) | 292.4 ps | 284.0 ps |
-| slot-macro clock lead (plan, own check) | 50 to 150 ps | 89.0 to 118.2 ps | 78.6 to 107.5 ps |
-| SLVT share (own check) | 28% of cells or less | 0.85% of 34,963 cells | 1.60% of 35,344 cells |
-| outline | about 1.3:1, long side vertical; Revision B a strip off the north edge | core 224.856 x 290.52 um (1.29), die 227.016 x 292.68 um | core 224.856 x 266.76 um, die 227.016 x 268.92 um |
-| utilization (own check) | 44%; Revision B 48% | 44.00% | 47.92% |
-| pin edges and band (own check) | as specified, band 90 to 176 um; Revision B keeps west, east and south pins | pass | pass, pins and macros checked against the base |
+| modes | func and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +816 ps | both timed; shift setup +816 ps |
+| port budgets | 390 / 440 / 485 ps, 2.0 ns on `reg_*` | sdc and slack pass; port skew 8.1 ps | pass; port skew 6.1 ps |
+| insertion delay of `clk` | 350 ps or less, every sink (own check) | 294.1 ps | 292.8 ps |
+| slot-macro clock lead (plan, own check) | 50 to 150 ps | 69.6 to 119.9 ps | 70.6 to 116.7 ps |
+| SLVT share (own check) | 28% of cells or less | 1.40% of 34,789 cells | 1.03% of 36,027 cells |
+| outline (goal `die_area_um2`) | about 1.3:1, long side vertical; Revision B a strip off the north edge | core 224.856 x 290.52 um (1.29), die 227.016 x 292.68 um (66,443 um2, at most 66,450) | strip of 90 rows (24.30 um); core 224.856 x 266.22 um, die 227.016 x 268.38 um (60,927 um2, at most 60,947) |
+| utilization (own check) | 44%; Revision B 48% | 44.01% | 48.10% |
+| pin edges and band (own check) | as specified, band 90 to 176 um; Revision B keeps west, east and south pins | pass | pass, pins, macros and strip checked against the base |
 | frozen netlist | Revision B: the base scan netlist, equivalent | not applicable | frozen (ports, logic) and equiv pass |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; routing, DRC and LVS pass | the same |
-| static IR drop | 3% per rail or less | 2.76% (19.3 mV) | 2.78% (19.5 mV) |
-| full scan (own check) | eight chains, clock gating | 8 chains of 1,031 to 1,034 flops, shift simulation passes; 51 clock gates | the same chains, shift simulation passes |
+| static IR drop | 3% per rail or less | 2.77% (19.4 mV) | 2.77% (19.4 mV) |
+| full scan (own check) | eight chains, clock gating | 8 chains of 1,031 to 1,033 flops, shift simulation passes; 51 clock gates | the same chains, shift simulation passes |
 | throughput | 0.75 update per cycle or more | 0.796 update, 0.796 record per cycle | the same bench |
 | emit latency | 10 cycles or less | 9 cycles worst, with updates ahead in the same bank | the same bench |
 | coverage and mutants | 90% lines and branches; 85% / 70% of mutants | 100% / 100%; 96.7% / 100% | the same |
-| hand-off views (own check) | LEF, Liberty, netlist, SPEF, SDC, GDS | view check passes; slow model's minimum period 913.4 ps | view check passes; 909.0 ps |
+| planted faults (sign-off `faults`) | each review finding that a change can bring back | 11 of 11 caught in S9; 14 of 14 in the release run R3 | 14 of 14 in the release run R3 |
+| hand-off views (own check, sign-off `rebuilt`) | LEF, Liberty, netlist, SPEF, SDC, GDS | view check and rebuilt pass; slow model's minimum period 912.4 ps | the same; 923.4 ps |
 
 The worst setup path in both outlines is a 32-bit counter increment in
-`cfl_regs`, which synthesis builds as a chain of OR gates
-(`u_regs.g_counter[3]`, +62.7 and +66.2 ps). The worst hold paths run from
-`upd_data` pins into the skid buffer at FF. In Revision B that margin is
-+0.2 ps, because the gated clock of those flops arrives 34 ps after the mean
-arrival that the port budgets count from. A hold margin of 20 ps in the
-flow's repair on global routes left about 13 ps in both outlines by the
-flow's own estimate, but added over 5,000 hold buffers (3,100 to 3,600 cells
-net), so it was not kept (run H1). Report excerpts stand in the run records.
+`cfl_regs`, which synthesis builds as a chain of OR gates. The worst hold
+paths are a scan link between flops behind different clock gates (base)
+and an `upd_data` input into the skid buffer (Revision B). Report excerpts
+stand in the run records, and Revision B's layout picture is
+`runs/b4_final.png`.
 
-The statement of work estimated about 48,000 placed cells. The design, at
-full size (1,024 slots, eight slot macros and two next-pointer macros),
-synthesizes to 22,845 cells with 8,253 flops and is 34,963 placed cells
-after scan, the clock tree and about 7,000 hold buffers, with 7,439 taps.
-Timing, power and IR figures of paths and supplies that touch the SRAM
-macros rest on their typical-only views and the specification's macro
-power, so they are estimates, and so are the timing models' macro paths.
-The DRC deck ran on 138 of the base die's 690 windows and 125 of Revision
-B's 621, as the sign-off command samples a die of this size.
+The statement of work estimated about 48,000 placed cells. At full size
+(1,024 slots, eight slot macros and two next-pointer macros) the design
+synthesizes to 22,845 cells with 8,253 flops and places to 34,789 cells
+with scan, the clock tree and 7,400 hold buffers, and the limits were
+corrected to that size. Most hold buffers sit on scan links between flops
+behind different clock gates (run H2). Timing, power and IR figures of paths
+and supplies that touch the SRAM macros rest on their typical-only views
+and the specification's macro power, so they are estimates. The DRC deck ran
+on 138 of the base die's 690 windows and 125 of Revision B's 621, as the
+sign-off command samples a die of this size.
 
 ## Building and checking
 
@@ -79,19 +86,27 @@ which also gives their versions and which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: Python tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, and Revision B's placement with its floorplan check |
-| `make signoff` | every stage from the RTL to the GDS, the hand-off views, the whole sign-off run and the project's own checks |
+| `make signoff` | every stage from the RTL to the ECO stage and the GDS, the hand-off views, the whole sign-off run and the project's own checks |
 | `make REVISION=revb signoff` | the same for Revision B, from the base revision's scan netlist |
 | `make signoff-all` | both sign-offs, one after the other |
-| `make views` | the hand-off views of the routed layout in `build/tern_cfl/views` |
+| `make eco-signoff` | the same as `make signoff`: the ECO stage on the routed layout, then sign-off on its output |
+| `make views` | the hand-off views of the signed-off layout in `build/tern_cfl/views` |
+| `make handoff` | copies the abstract, the timing models and the constraints into `handoff/tern_cfl` (or `handoff/tern_cfl_revb`) |
+| `make release` | both revisions from committed files, sign-off with the release bars, and the sums of the uncommitted deliverables |
+| `make hold-buffers` | the hold buffers of the layout counted by the paths that they serve |
 | `make bench` | the eleven testbench runs on the RTL |
 | `make model` | the Murphi models of the merge pipeline and the dirty list (outside CI) |
 | `make own-checks` | scan shift through every chain, four-state run after reset, SLVT share, clock insertion and macro lead, utilization and floorplan, hand-off views |
 
-`make ci` took about 5 minutes from a clean clone on a 15-core machine (commit
-`d567fb2`). `make signoff` took about 19 minutes and `make REVISION=revb
-signoff` about 18, most of it in the sign-off command. A stage
-is redone when the content of its inputs changes. `build/` holds everything
-that is built and is never committed.
+`make ci` took 6 minutes from a clean clone with an empty HOME on a
+15-core machine (commit `b1dbdf4`, beside a running sign-off). In `make
+signoff-all` on commit `266588d` the base revision took about 27 minutes,
+six of them for its planted faults, and Revision B about 14. `make release`
+took 52 minutes from a clean clone (run R3). The flow alone, from the RTL to both
+revisions' ECO layouts and views, takes about 10 minutes at 8 threads
+(`THREADS`), at which it gives the same files every time. A stage is redone
+when the content of its inputs changes. `build/` holds everything that is
+built and is never committed.
 
 ## Documents
 
@@ -99,7 +114,10 @@ that is built and is never committed.
 |---|---|
 | `doc/plan.rst` | the specification: pipeline, dirty list, emit and credit rules, resets, floorplan, clocking, budgets, protocol models |
 | `doc/interface.rst` | ports, registers, and the outcome wherever two requests meet |
-| `doc/design_review.rst` | the findings of both reviews of the plan and what covers each |
-| `doc/integration.rst` | outline, pins, clocks, power feed and scan for chip integration |
+| `doc/design_review.rst` | the findings of both reviews of the plan and of the review of the implementation, and what covers each |
+| `doc/release.rst` | release 1.0: deliverables, rebuilding, sums, targets, figures for the chip, estimates and open items |
+| `doc/integration.rst` | both outlines, pins, clocks, hold margin, power feed, scan and views for chip integration |
+| `handoff/` | each revision's LEF abstract, timing models and constraints, generated by `make views` |
+| `eco/` | each revision's ECO change list, generated from sign-off of its routed layout |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `signoff/` | sign-off configuration, the specification's locked limits and the list of open items |
