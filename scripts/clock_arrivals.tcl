@@ -1,9 +1,4 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] design_inputs.tcl]
 
 set top [setting CLOCK_TOP tern_cfl]
 set def_file [setting CLOCK_DEF ""]
@@ -12,9 +7,6 @@ set spef [setting CLOCK_SPEF ""]
 set sdc_file [setting CLOCK_SDC constraints/tern_cfl_func.sdc]
 set report_file [setting CLOCK_REPORT clock_arrivals.rpt]
 set ideal [setting CLOCK_IDEAL 0]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_cells {fakeram7_256x256 fakeregfile_128x64}
 
 foreach path [concat $def_file $netlist $spef $sdc_file] {
   if {![file readable $path]} {
@@ -28,35 +20,10 @@ if {$netlist ne "" && $spef eq "" && !$ideal} {
   error "clock_arrivals: a netlist needs CLOCK_SPEF"
 }
 
-# liberty at SS
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
-  }
-}
-foreach macro $macro_cells {
-  read_liberty $lib_dir/$macro.lib
-}
-
-# design
-# The standalone timer has no LEF reader and takes the netlist alone.
-if {[llength [info commands read_lef]]} {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $macro_cells {
-    read_lef $platform_dir/lef/$macro.lef
-  }
-}
-if {$def_file ne ""} {
-  read_def $def_file
-  set source "def $def_file"
-} else {
-  read_verilog $netlist
-  link_design $top
-  set source "netlist $netlist"
-}
+# liberty at SS and the design
+read_kit SS
+read_design $def_file $netlist $top
+set source [expr {$def_file ne "" ? "def $def_file" : "netlist $netlist"}]
 
 # constraints
 set ::clock_tree_built [expr {!$ideal}]

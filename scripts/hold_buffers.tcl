@@ -1,9 +1,4 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] design_inputs.tcl]
 
 proc median {rows column} {
   set values [lsort -real [lmap row $rows {
@@ -81,9 +76,6 @@ set prefix [setting HOLD_PREFIX hold]
 set report_file [setting HOLD_REPORT hold_buffers.rpt]
 set rows_file [setting HOLD_ROWS hold_buffers.tsv]
 set links_file [file rootname $rows_file].links.tsv
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_cells {fakeram7_256x256 fakeregfile_128x64}
 set gate_cells ICG*
 set classes {
   a "scan link, one branch"
@@ -129,32 +121,8 @@ if {[llength $sdc_files] > 1} {
   }
   set ::env(HOLD_SDC) $sdc_files
 } else {
-  # liberty
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
-    }
-  }
-  foreach macro $macro_cells {
-    read_liberty $lib_dir/$macro.lib
-  }
-
-  # design
-  if {[llength [info commands read_lef]]} {
-    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach vt {L R SL} {
-      read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro $macro_cells {
-      read_lef $platform_dir/lef/$macro.lef
-    }
-  }
-  if {$def_file ne ""} {
-    read_def $def_file
-  } else {
-    read_verilog $netlist
-    link_design $top
-  }
+  read_kit $corner
+  read_design $def_file $netlist $top
   set ::clock_tree_built 1
   read_sdc $sdc_files
   read_spef $spef
