@@ -357,6 +357,33 @@ def clock_domain(design, pin_net, instance, pin="CLK", depth=0):
     return None
 
 
+# The first clock gate above a pin, "ungated" when the trace reaches a clock
+# port first, and None when it reaches neither.
+def clock_gate(design, pin_net, instance, pin="CLK", depth=0):
+    net = pin_net.get((instance, pin))
+    if net is None or depth > 64:
+        return None
+    for driver, driver_pin in design.nets.get(net, []):
+        if driver == "PIN":
+            if driver_pin in ("clk", "clk_reg"):
+                return "ungated"
+            continue
+        if driver_pin not in OUTPUT_PINS:
+            continue
+        master = design.components[driver].master
+        if master.startswith("ICG"):
+            return driver
+        if PASS_CELLS.match(master):
+            return clock_gate(design, pin_net, driver, "A", depth + 1)
+    return None
+
+
+def link_kind(before, after):
+    if "ungated" in (before, after):
+        return "ungated"
+    return "within" if before == after else "across"
+
+
 def check_chains(design, report):
     pin_net = build_pin_map(design)
     scan_flops = {n for n, c in design.components.items() if SCAN_FLOP.match(c.master)}
@@ -365,6 +392,8 @@ def check_chains(design, report):
     lengths = []
     covered = set()
     problems = []
+    gate_of = {}
+    links = {"within": 0, "across": 0, "ungated": 0}
     for index in range(CHAINS):
         port = f"scan_in[{index}]"
         if port not in design.pins:
@@ -385,13 +414,46 @@ def check_chains(design, report):
             behind_latch = LOCKUP.match(design.components[chain[position - 1]].master)
             if before and after and before != after and not behind_latch:
                 problems.append(f"chain {index} changes clock at {chain[position]} with no lockup latch")
+
+        # With scan_en at 1 no clock passes a clock gate in the timer, so the
+        # chain ends and both sides of a lockup latch must be ungated flops.
+        for name in chain:
+            gate_of[name] = clock_gate(design, pin_net, name)
+        ends = [("starts on", flops[:1]), ("ends on", flops[-1:])]
+        for position, name in enumerate(chain):
+            if LOCKUP.match(design.components[name].master):
+                ends.append((f"enters {name} from", chain[max(0, position - 1):position]))
+                ends.append((f"leaves {name} into", chain[position + 1:position + 2]))
+        for what, names in ends:
+            if not names:
+                problems.append(f"chain {index} {what} no flop")
+            elif gate_of[names[0]] != "ungated":
+                gate = gate_of[names[0]]
+                problems.append(f"chain {index} {what} {names[0]}, "
+                                + (f"gated by {gate}" if gate else "with no clock port above it"))
+        for before, after in zip(flops, flops[1:]):
+            links[link_kind(gate_of[before], gate_of[after])] += 1
     missing = len(scan_flops - covered)
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(1, max(lengths))
         problems += [] if spread <= CHAIN_SPREAD else [f"lengths {min(lengths)} to {max(lengths)}"]
     if missing:
         problems.append(f"{missing} scan flops on no chain")
-    report.check(not problems, "chains", "; ".join(problems[:6]) or f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops")
+    untraced = [n for n, gate in gate_of.items() if gate is None]
+    if untraced:
+        problems.append(f"{len(untraced)} chain elements with no clock port above them {untraced[:3]}")
+
+    # Chains that run through whole gate groups change gate about once per
+    # group, and the group split where a chain ends adds at most two.
+    gated_groups = len({gate for gate in gate_of.values() if gate not in (None, "ungated")})
+    bound = gated_groups + 2 * CHAINS
+    if links["across"] > bound:
+        problems.append(f"{links['across']} links across clock gates, more than {bound} "
+                        f"({gated_groups} gate groups and two per chain)")
+    figures = (f"links {links['within']} within one gate, {links['across']} across gates (at most {bound}), "
+               f"{links['ungated']} with an ungated end")
+    summary = f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops" if lengths else "no chains"
+    report.check(not problems, "chains", "; ".join(problems[:6] + [figures]) if problems else f"{summary}; {figures}")
 
 
 def check_layers(design, flow_dir, report):

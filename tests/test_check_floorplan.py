@@ -32,7 +32,8 @@ def macro_rows(strip=0.0, drop=None):
     return rows
 
 
-def write_def(path, orient_override=None, pin_override=None, break_chain=False, strip=0.0, drop=None):
+def write_def(path, orient_override=None, pin_override=None, break_chain=False, strip=0.0, drop=None,
+              middle=(), gates=None, lockup=0):
     um = 1000
     lines = ["VERSION 5.8 ;", "DESIGN tern_cfl ;", f"UNITS DISTANCE MICRONS {um} ;",
              f"DIEAREA ( 0 0 ) ( {int(237 * um)} {round((305 - strip) * um)} ) ;"]
@@ -46,23 +47,53 @@ def write_def(path, orient_override=None, pin_override=None, break_chain=False, 
         components.append(f"- {name} fakeram7_256x256 + FIXED ( {round(x * um)} {round(y * um)} ) {orient} ;")
     components.append(f"- u_list.u_next[0] fakeregfile_128x64 + FIXED ( {150 * um} {120 * um} ) N ;")
     components.append(f"- u_list.u_next[1] fakeregfile_128x64 + FIXED ( {165 * um} {120 * um} ) N ;")
+
+    # Every chain runs flop_a, the middle flops and flop_b. Middle names
+    # each flop's clock gate ("" for none), and gates overrides it for any
+    # flop. With lockup, chain 0's first flops run on clk_reg and a lockup
+    # latch follows them.
+    gate_of = dict(gates or {})
+    clock_of = {}
     nets = []
     for chain in range(8):
-        first = f"flop_a{chain}"
-        second = f"flop_b{chain}"
-        components.append(f"- {first} SDFHx1_ASAP7_75t_L + PLACED ( {100 * um} {(100 + chain) * um} ) N ;")
-        components.append(f"- {second} SDFHx1_ASAP7_75t_L + PLACED ( {110 * um} {(100 + chain) * um} ) N ;")
-        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {first} SI ) ;")
-        if not (break_chain and chain == 3):
-            nets.append(f"- link_{chain} ( {first} QN ) ( {second} SI ) ;")
-        nets.append(f"- scan_out[{chain}] ( {second} QN ) ( PIN scan_out[{chain}] ) ;")
-    clock_sinks = " ".join(f"( flop_{k}{chain} CLK )" for chain in range(8) for k in "ab")
-    nets.append(f"- clk ( PIN clk ) {clock_sinks} ;")
+        names = [f"flop_a{chain}", *(f"flop_m{chain}_{k}" for k in range(len(middle))), f"flop_b{chain}"]
+        for position, name in enumerate(names):
+            x = 100 + 10 * position / (len(names) - 1)
+            components.append(f"- {name} SDFHx1_ASAP7_75t_L + PLACED ( {round(x * um)} {(100 + chain) * um} ) N ;")
+            if 0 < position <= len(middle) and middle[position - 1]:
+                gate_of.setdefault(name, middle[position - 1])
+            clock_of[name] = "clk_reg" if chain == 0 and position < lockup else "clk"
+        if chain == 0 and lockup:
+            components.append(f"- lockup_0 DLLx1_ASAP7_75t_L + PLACED ( {105 * um} {95 * um} ) N ;")
+            clock_of["lockup_0"] = "clk_reg"
+            names.insert(lockup, "lockup_0")
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {names[0]} SI ) ;")
+        for position, (before, after) in enumerate(zip(names, names[1:])):
+            if break_chain and chain == 3 and position == 0:
+                continue
+            output = "Q" if before.startswith("lockup") else "QN"
+            entry = "D" if after.startswith("lockup") else "SI"
+            nets.append(f"- link_{chain}_{position} ( {before} {output} ) ( {after} {entry} ) ;")
+        nets.append(f"- scan_out[{chain}] ( {names[-1]} QN ) ( PIN scan_out[{chain}] ) ;")
+    sinks = {"clk": [], "clk_reg": []}
+    for index, gate in enumerate(sorted(set(gate_of.values()))):
+        loads = [name for name, own in gate_of.items() if own == gate]
+        components.append(f"- {gate} ICGx1_ASAP7_75t_L + PLACED ( {(112 + 2 * index) * um} {95 * um} ) N ;")
+        nets.append(f"- gclk_{gate} ( {gate} GCLK ) " + " ".join(f"( {name} CLK )" for name in loads) + " ;")
+        sinks[clock_of[loads[0]]].append(gate)
+    for name, clock in clock_of.items():
+        if name not in gate_of:
+            sinks[clock].append(name)
+    for clock, loads in sinks.items():
+        if loads:
+            nets.append(f"- {clock} ( PIN {clock} ) " + " ".join(f"( {name} CLK )" for name in loads) + " ;")
     pins = []
     placements = {
         "upd_valid": (0, 100), "upd_ready": (0, 110), "rec_valid": (237, 100), "crd_return": (237, 110),
         "reg_req": (118, 305 - strip), "clk": (118, 0), "rst_n": (110, 0),
     }
+    if lockup:
+        placements["clk_reg"] = (116, 0)
     placements.update({f"scan_in[{c}]": (120 + c, 0) for c in range(8)})
     placements.update({f"scan_out[{c}]": (130 + c, 0) for c in range(8)})
     if pin_override:
@@ -108,6 +139,35 @@ def test_bad_floorplan_fails(tmp_path, flow_dir, change, label):
     result = run(write_def(tmp_path / "bad.def", **change), flow_dir)
     assert result.returncode == 1
     assert f"FAIL {label}" in result.stdout
+
+
+GROUPED = ["gate0"] * 5 + ["gate1"] * 5
+
+
+@pytest.mark.parametrize("change", [
+    {"middle": GROUPED},
+    {"middle": ["", "", "gate0", "gate0"], "lockup": 2},
+])
+def test_chains_by_clock_gate_pass(tmp_path, flow_dir, change):
+    result = run(write_def(tmp_path / "good.def", **change), flow_dir)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ok   chains: 8 chains of" in result.stdout
+
+
+@pytest.mark.parametrize("change, problem", [
+    ({"middle": GROUPED, "gates": {"flop_a3": "gate0"}}, "chain 3 starts on flop_a3, gated by gate0"),
+    ({"middle": GROUPED, "gates": {"flop_b5": "gate1"}}, "chain 5 ends on flop_b5, gated by gate1"),
+    ({"middle": ["", "gate0", "gate0", ""], "lockup": 2}, "chain 0 leaves lockup_0 into flop_m0_1, gated by gate0"),
+    ({"middle": ["", "", "gate0", "gate0"], "lockup": 2, "gates": {"flop_m0_0": "gate_reg"}},
+     "chain 0 enters lockup_0 from flop_m0_0, gated by gate_reg"),
+    ({"middle": ["gate0", "gate1"] * 5}, "72 links across clock gates, more than 18"),
+], ids=["gated head", "gated tail", "gated flop behind the latch", "gated flop ahead of the latch",
+        "by location"])
+def test_chains_by_clock_gate_fail(tmp_path, flow_dir, change, problem):
+    result = run(write_def(tmp_path / "bad.def", **change), flow_dir)
+    assert result.returncode == 1
+    assert "FAIL chains" in result.stdout
+    assert problem in result.stdout
 
 
 def test_routing_layer_setting_is_read(tmp_path, flow_dir):
