@@ -42,3 +42,26 @@ proc report_stage {stage} {
   report_cell_usage -verbose > $report_dir/$stage.cells.rpt
   report_clock_arrivals $report_dir/$stage.clock.rpt
 }
+
+# Hold slack of every timed endpoint in every scene, in ps, so that each
+# repair can be compared with sign-off endpoint by endpoint:
+#   scene  endpoint  slack_ps
+proc report_hold_endpoints {file_name} {
+  set file [open $file_name w]
+  puts $file [join {scene endpoint slack_ps} \t]
+  set count 0
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach path [find_timing_paths -scenes $name -path_delay min -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [get_property $path endpoint]]
+      puts $file [join [list $name [string map {\\ {}} $pin] [format %.2f [get_property $path slack]]] \t]
+      incr count
+    }
+  }
+  close $file
+  if {!$count} {
+    error "report_hold_endpoints: no hold endpoint timed"
+  }
+  puts "hold slack of $count endpoints in $file_name"
+}
