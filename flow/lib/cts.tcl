@@ -45,13 +45,11 @@ report_clock_arrivals $report_dir/cts_tree.clock.rpt
 # repair would pass them by, while sign-off holds them to the limits. Their
 # case analysis is lifted for the repair of slew and load, and the
 # constraints are read again after it.
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 10}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
 unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin 10 -cap_margin 10
 read_modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [dict get $hold_margin cts]
 detailed_placement
 optimize_mirroring
 global_connect
@@ -60,6 +58,7 @@ check_placement
 # reports
 estimate_parasitics -placement
 report_stage cts
+report_hold_endpoints $report_dir/cts.hold_endpoints.tsv
 
 check_supplies
 

@@ -159,12 +159,6 @@ set bottom_layer [[$tech findRoutingLayer [$block_db getMinRoutingLayer]] getNam
 set top_layer [[$tech findRoutingLayer [$block_db getMaxRoutingLayer]] getName]
 set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
 
-set fill_cells {}
-foreach vt $vt_flavors {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
 
 # Tries each hold cell in the new instance and keeps the first that reaches
 # the target at both corners with setup met at the slow one, else the one

@@ -9,12 +9,6 @@ set ::clock_tree_built 1
 # fill
 # Every free site of every row is filled and the taps stay. The router's
 # own check then looks at the decap cells' M1 beside the routed wires.
-set fill_cells {}
-foreach vt $vt_flavors {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -24,14 +24,12 @@ report_scene_slack $report_dir/groute_before_repair.slack.rpt
 # repair on global routes
 # As after the tree, the constant inputs' nets are repaired with their case
 # analysis lifted.
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 10}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
 global_route -start_incremental
 unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin 10 -cap_margin 10
 read_modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold [dict get $hold_margin groute]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_repair.congestion.rpt
 global_connect
@@ -39,6 +37,7 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage groute
+report_hold_endpoints $report_dir/groute.hold_endpoints.tsv
 write_db $build_dir/5_1_grt.odb
 write_def $build_dir/5_1_grt.def
 

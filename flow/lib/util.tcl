@@ -145,3 +145,16 @@ proc check_constraints {report} {
     error "the constraints leave gaps, see $report"
   }
 }
+
+# Hold is repaired with the block's delay cells alone, which stay barred
+# from every other repair.
+proc repair_hold {margin} {
+  global hold_cells vt_flavors dont_use_cells
+  set cells [get_lib_cells [concat {*}[lmap cell $hold_cells {lmap vt $vt_flavors {format */%s_ASAP7_75t_%s $cell $vt}}]]]
+  set buffers [get_lib_cells */BUF*]
+  unset_dont_use $cells
+  set_dont_use $buffers
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $buffers
+  set_dont_use $dont_use_cells
+}

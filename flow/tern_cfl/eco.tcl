@@ -15,8 +15,8 @@ if {$revision eq "revb"} {
 }
 
 # hold cells
-# The flow's hold repair chose these two. The delay cells (HB*xp67) are
-# barred with every other *xp* cell.
+# Buffers, tried in this order. The delay cells that the flow's hold repair
+# uses stay barred here, as everywhere outside that repair.
 set eco_hold_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # The final stage's extraction read hold at the three inputs that Revision

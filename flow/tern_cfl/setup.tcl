@@ -5,6 +5,9 @@ set vt_flavors {L R SL}
 set macro_cells {fakeram7_256x256 fakeregfile_128x64}
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*_R SDF*_SL}
+set fill_cells [concat {*}[lmap vt $vt_flavors {
+  lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {format %s_ASAP7_75t_%s $cell $vt}
+}]]
 
 # constraints
 set sdc_file constraints/tern_cfl_func.sdc
@@ -42,3 +45,16 @@ set sync_first_stage {*sync*capture*}
 
 # placement
 set place_density 0.5
+
+# repair margins, in ps
+# Each hold repair aims at the 6 ps that every endpoint keeps at sign-off,
+# plus the gap between its own timing and sign-off's that 99% of the
+# endpoints near the margin stay within on the 1.0 layouts: 2.6 ps after
+# the tree and 4.7 ps on global routes.
+set setup_margin 10
+set hold_margin {cts 8.6 groute 10.7}
+
+# Hold is repaired with the delay cell alone. Its 34 ps at FF covers the
+# 5 to 30 ps that most short paths lack with one cell, where a BUFx2 gives
+# 13 ps and the repair chained two or three.
+set hold_cells {HB4xp67}
