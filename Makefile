@@ -25,7 +25,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
-.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-signoff handoff release hold-buffers
+.PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -137,6 +137,16 @@ $(ECO_WIRES): $(BUILD_DIR)/6_final.def $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/repor
 	@tail -n 1 $@
 
 eco: $(BUILD_DIR)/7_eco.odb $(ECO_WIRES)
+
+# The change list comes from the sign-off command's timing of the final
+# stage's layout. The command fails while an endpoint misses its margin,
+# which is what the list is for, so its verdict is left to the script.
+ECO_SIGNOFF_OUT = build/signoff_pre/$(CONFIG_NAME)
+eco-changes: $(BUILD_DIR)/6_final.def
+	$(MAKE) --no-print-directory gds LAYOUT=6_final
+	$(SIGNOFF_ENV) signoff run $(CONFIG) -D layout=6_final --only timing --out $(ECO_SIGNOFF_OUT) > /dev/null || true
+	python3 scripts/eco_changes.py $(ECO_SIGNOFF_OUT) -o $(ECO_CHANGES) --margin-ps 6
+	@cat $(ECO_CHANGES)
 
 # the layout that is signed off and handed over
 LAYOUT := 7_eco
@@ -305,13 +315,22 @@ check-views:
 	  $(foreach file,$(VIEWS),$(call need,$(file)) &&) python3 scripts/check_views.py $(VIEW_DIR) --top $(BLOCK) \
 	  | awk '{ print } /^view check: / { verdict = $$0 } END { print "summary: " verdict }')
 
-# hold buffers of the layout by the paths that they serve, for run records
+# hold cells of the layout, the flow's and the ECO stage's, by the paths
+# that they serve
+# The flow's cells are checked against the layout of its last hold repair,
+# and the ECO stage's against its report.
 HOLD_REPORT = $(BUILD_DIR)/reports/hold_buffers.rpt
+HOLD_LOG = $(BUILD_DIR)/logs/hold_buffers.log
+HOLD_REPAIRED_DEF = $(if $(filter 5_route 6_final 7_eco,$(OWN_STAGE)),$(BUILD_DIR)/5_1_grt.def)
+HOLD_ECO_REPORT = $(if $(filter 7_eco,$(OWN_STAGE)),$(BUILD_DIR)/reports/eco.rpt)
 hold-buffers:
-	HOLD_DEF=$(OWN_DEF) HOLD_SPEF=$(BUILD_DIR)/$(OWN_STAGE).spef HOLD_REPORT=$(HOLD_REPORT) \
-	  HOLD_ROWS=$(BUILD_DIR)/reports/hold_buffers.tsv openroad -no_init -exit scripts/hold_buffers.tcl \
-	  > $(BUILD_DIR)/logs/hold_buffers.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/hold_buffers.log; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	HOLD_DEF=$(OWN_DEF) HOLD_SPEF=$(BUILD_DIR)/$(OWN_STAGE).spef HOLD_REPAIRED_DEF=$(HOLD_REPAIRED_DEF) \
+	  HOLD_ECO_REPORT=$(HOLD_ECO_REPORT) HOLD_REPORT=$(HOLD_REPORT) HOLD_ROWS=$(BUILD_DIR)/reports/hold_buffers.tsv \
+	  openroad -no_init -exit scripts/hold_buffers.tcl > $(HOLD_LOG) 2>&1 || { tail -5 $(HOLD_LOG); \
+	  grep -q '^FAIL' $(HOLD_LOG) || echo "FAIL hold_buffers: no verdict, see $(HOLD_LOG)"; exit 1; }
 	@cat $(HOLD_REPORT)
+	@grep '^summary: ' $(HOLD_LOG)
 
 own-checks:
 	@mkdir -p $(OWN_DIR) $(dir $(OWN_REPORT))

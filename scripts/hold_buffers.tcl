@@ -29,13 +29,13 @@ proc read_rows {file_name columns} {
   set channel [open $file_name]
   gets $channel header
   if {[split $header \t] ne $columns} {
-    error "hold_buffers: unexpected columns in $file_name"
+    fail "unexpected columns in $file_name"
   }
   set rows {}
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[llength $fields] != [llength $columns]} {
-      error "hold_buffers: cannot parse a line of $file_name: $line"
+      fail "cannot parse a line of $file_name: $line"
     }
     set row {}
     foreach column $columns field $fields {
@@ -66,16 +66,115 @@ proc select {rows column value} {
   lmap row $rows {expr {[dict get $row $column] eq $value ? $row : [continue]}}
 }
 
+proc fail {message} {
+  puts "FAIL hold_buffers: $message"
+  exit 1
+}
+
+# hold cells
+# The flow's repair names each cell that it inserts for hold hold<N>, and
+# the ECO stage names its own eco_hold<N>. No other step uses either name.
+set hold_names {hold flow eco_hold eco}
+
+proc hold_stage {name} {
+  upvar #0 hold_names hold_names
+  if {[regexp {^(.*\D)\d+$} $name -> prefix] && [dict exists $hold_names $prefix]} {
+    return [dict get $hold_names $prefix]
+  }
+  return ""
+}
+
+# hold cells of a DEF, read as text, with their stages
+proc def_hold_cells {file_name} {
+  set channel [open $file_name]
+  set declared ""
+  set count 0
+  set cells {}
+  while {[gets $channel line] >= 0} {
+    if {$declared eq ""} {
+      regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {[regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} {
+      incr count
+      set stage [hold_stage $name]
+      if {$stage ne ""} {
+        dict set cells $name $stage
+      }
+    } elseif {![regexp {^\s*(\+.*)?;?\s*$} $line]} {
+      close $channel
+      fail "cannot parse a component line of $file_name: $line"
+    }
+  }
+  close $channel
+  if {$declared eq ""} {
+    fail "no COMPONENTS section in $file_name"
+  }
+  if {$count != $declared} {
+    fail "$file_name declares $declared components and holds $count"
+  }
+  return $cells
+}
+
+# names missing from a list, and extra in it
+proc differences {found expected} {
+  set in_found [dict create {*}[concat {*}[lmap name $found {list $name 1}]]]
+  set in_expected [dict create {*}[concat {*}[lmap name $expected {list $name 1}]]]
+  set missing [lmap name $expected {expr {[dict exists $in_found $name] ? [continue] : $name}}]
+  set extra [lmap name $found {expr {[dict exists $in_expected $name] ? [continue] : $name}}]
+  set parts {}
+  foreach {label names} [list missing $missing extra $extra] {
+    if {[llength $names]} {
+      lappend parts "[llength $names] $label ([join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}])"
+    }
+  }
+  join $parts ", "
+}
+
+# cells that the ECO stage's report lists as added for hold items
+proc eco_report_cells {file_name} {
+  set channel [open $file_name]
+  set lines [split [read $channel] \n]
+  close $channel
+  set table ""
+  set tables {}
+  set kind_of {}
+  set cells {}
+  foreach line $lines {
+    set fields [split $line \t]
+    if {$line eq ""} {
+      set table ""
+    } elseif {$table eq "" && [lindex $fields 0] in {line new_instance resized_instance}} {
+      set table [lindex $fields 0]
+      lappend tables $table
+    } elseif {$table eq "line"} {
+      if {[llength $fields] != 9} {
+        fail "cannot parse a change line of $file_name: $line"
+      }
+      dict set kind_of [lindex $fields 0] [lindex $fields 1]
+    } elseif {$table eq "new_instance"} {
+      if {[llength $fields] != 6 || ![dict exists $kind_of [lindex $fields 5]]} {
+        fail "cannot parse a new instance line of $file_name: $line"
+      }
+      if {[dict get $kind_of [lindex $fields 5]] eq "hold"} {
+        lappend cells [lindex $fields 0]
+      }
+    }
+  }
+  if {"line" ni $tables || "new_instance" ni $tables} {
+    fail "no change or new instance table in $file_name"
+  }
+  return $cells
+}
+
 set top [setting HOLD_TOP tern_cfl]
 set def_file [setting HOLD_DEF ""]
-set netlist [setting HOLD_NETLIST ""]
 set spef [setting HOLD_SPEF ""]
 set sdc_files [setting HOLD_SDC {constraints/tern_cfl_func.sdc constraints/tern_cfl_shift.sdc}]
 set corner [setting HOLD_CORNER FF]
-set prefix [setting HOLD_PREFIX hold]
 set report_file [setting HOLD_REPORT hold_buffers.rpt]
 set rows_file [setting HOLD_ROWS hold_buffers.tsv]
-set links_file [file rootname $rows_file].links.tsv
 set gate_cells ICG*
 set classes {
   a "scan link, one branch"
@@ -85,61 +184,99 @@ set classes {
   e "functional"
   untimed "no timed path"
 }
-set columns [list buffer mode class crossing endpoint startpoint launch_branch capture_branch \
+set columns [list buffer stage mode class crossing endpoint startpoint launch_branch capture_branch \
   endpoints mixed slack_ps skew_ps nominal_skew_ps derate_ps uncertainty_ps crpr_ps \
   hold_time_ps data_ps buffers_ps]
 set link_columns [list endpoint mode class crossing startpoint hold_buffers slack_ps skew_ps nominal_skew_ps]
-
-foreach path [concat $def_file $netlist $spef $sdc_files] {
-  if {![file readable $path]} {
-    error "hold_buffers: cannot read $path"
-  }
-}
-if {($def_file eq "") == ($netlist eq "")} {
-  error "hold_buffers: give exactly one of HOLD_DEF and HOLD_NETLIST"
-}
-if {$spef eq ""} {
-  error "hold_buffers: give the layout's SPEF as HOLD_SPEF"
-}
-set layout [expr {$def_file ne "" ? $def_file : $netlist}]
+set layout_columns {figure value}
 
 # one timer per mode
 # The port budgets of the constraints refuse a second input delay on a port
 # that already has one with a reference pin, so two modes cannot share a
-# timer. Each mode runs in a child of its own, and the parent merges rows.
-if {[llength $sdc_files] > 1} {
-  set rows {}
-  set links {}
-  foreach sdc $sdc_files {
-    set mode_name [file rootname [file tail $sdc]]
-    set ::env(HOLD_SDC) $sdc
-    set ::env(HOLD_ROWS) [file rootname $rows_file].$mode_name.tsv
-    set ::env(HOLD_REPORT) [file rootname $report_file].$mode_name.rpt
-    exec [setting HOLD_TOOL openroad] -no_init -exit [info script] >@ stdout 2>@ stderr
-    lappend rows {*}[read_rows $::env(HOLD_ROWS) $columns]
-    lappend links {*}[read_rows [file rootname $::env(HOLD_ROWS)].links.tsv $link_columns]
-  }
-  set ::env(HOLD_SDC) $sdc_files
-} else {
+# timer. Each mode runs in a pass of its own, and the parent merges rows.
+if {[info exists ::env(HOLD_PASS)]} {
+  set mode $::env(HOLD_PASS)
+  set links_file [file rootname $rows_file].links.tsv
+  set layout_file [file rootname $rows_file].layout.tsv
   read_kit $corner
-  read_design $def_file $netlist $top
+  read_design $def_file "" $top
   set ::clock_tree_built 1
   read_sdc $sdc_files
   read_spef $spef
-  regsub {^.*_} [file rootname [file tail $sdc_files]] {} mode
 
-  # hold buffers
-  # The repair names each buffer it inserts for hold after its prefix and a
-  # number, and no other step of the flow uses that prefix.
+  # A SPEF that ends early or names other nets leaves drivers without
+  # parasitics, and the timer would then take them as ideal wires. Drivers
+  # without loads (unused ports and macro outputs) have no wire to extract.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> names partial]} {
+    error "hold_buffers: cannot read the parasitic annotation: [string range $annotation 0 200]"
+  }
+  set loaded {}
+  foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    if {[string first / $name] < 0} {
+      set net [get_nets -quiet $name]
+    } else {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        error "hold_buffers: no pin $name"
+      }
+      # an unconnected pin gives the net NULL
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} continue
+    }
+    if {![llength $net]} {
+      error "hold_buffers: no net found for the unannotated driver $name"
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $loaded] || $partial} {
+    error "hold_buffers: [llength $loaded] driven nets without parasitics and $partial partly without\
+      in $spef, such as [lrange $loaded 0 2]"
+  }
+
+  # hold cells
   set buffers {}
-  foreach cell [get_cells $prefix*] {
+  set stage_of {}
+  foreach cell [get_cells -quiet [lmap prefix [dict keys $hold_names] {string cat $prefix *}]] {
     set name [get_full_name $cell]
-    if {![regexp "^$prefix\\d+\$" $name]} continue
+    set stage [hold_stage $name]
+    if {$stage eq ""} continue
     if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
       error "hold_buffers: $name is a [get_property $cell ref_name], not a buffer"
     }
     lappend buffers $name
+    dict set stage_of $name $stage
   }
+
+  # placed cells, area and utilization
+  # Fill and decap cells are left out of every figure and tap cells out of
+  # the count, so that the area and utilization read as the flow's area
+  # reports.
+  set block [ord::get_db_block]
+  set microns_per_unit [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set placed 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER"} continue
+    if {$type ne "CORE_WELLTAP"} {
+      incr placed
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] * $microns_per_unit * $microns_per_unit}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] * $microns_per_unit * $microns_per_unit}]
+  set channel [open $layout_file w]
+  puts $channel "figure\tvalue"
+  puts $channel "placed_cells\t$placed"
+  puts $channel "cell_area_um2\t[format %.1f $area]"
+  puts $channel "utilization_pct\t[format %.1f [expr {100.0 * $area / $core_area}]]"
+  close $channel
 
   set is_buffer {}
   proc passes_through {cell} {
@@ -266,7 +403,7 @@ if {[llength $sdc_files] > 1} {
   # because a report can free the path ends that the timer handed out.
   set ps_per_unit [expr {[sta::unit_scale time] * 1e12}]
   proc path_figures {path_end} {
-    upvar #0 ps_per_unit ps_per_unit prefix prefix
+    upvar #0 ps_per_unit ps_per_unit
     set points [get_property $path_end points]
     set start_pin [get_property [lindex $points 0] pin]
     set capture [expr {[$path_end target_clk_delay] * 1e12}]
@@ -276,7 +413,7 @@ if {[llength $sdc_files] > 1} {
     set previous [get_property [lindex $points 0] arrival]
     foreach point $points {
       set time [get_property $point arrival]
-      if {[regexp "^$prefix\\d+/" [get_full_name [get_property $point pin]]]} {
+      if {[hold_stage [file dirname [get_full_name [get_property $point pin]]]] ne ""} {
         set added [expr {$added + ($time - $previous) * $ps_per_unit}]
       }
       set previous $time
@@ -345,7 +482,7 @@ if {[llength $sdc_files] > 1} {
         set source $cell
         break
       }
-      if {[regexp "^$prefix\\d+\$" [get_full_name $cell]]} {
+      if {[hold_stage [get_full_name $cell]] ne ""} {
         incr count
       }
       set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
@@ -358,8 +495,17 @@ if {[llength $sdc_files] > 1} {
   set figures [worst_paths $targets]
 
   # buffers ahead of other logic
+  # Only a buffer that reaches a pin where no check ends needs a search
+  # through it. A buffer whose ends are all checks but untimed is left
+  # untimed, because a search that finds nothing costs about 0.2 s, and in
+  # shift mode several thousand buffers lie before unclocked registers.
+  set check_pins {}
+  foreach pin [sta::endpoints] {
+    dict set check_pins [get_full_name $pin] 1
+  }
   foreach buffer $buffers {
     if {[llength [lmap endpoint [dict get $reach $buffer] {expr {[dict exists $figures $endpoint] ? 1 : [continue]}}]]} continue
+    if {![llength [lmap endpoint [dict get $reach $buffer] {expr {[dict exists $check_pins $endpoint] ? [continue] : 1}}]]} continue
     set path_end [find_timing_paths -path_delay min -through [get_pins $buffer/Y] -slack_max 1e30]
     if {![llength $path_end]} continue
     set endpoint [get_full_name [get_property $path_end endpoint]]
@@ -436,7 +582,7 @@ if {[llength $sdc_files] > 1} {
   foreach buffer $buffers {
     set ends [dict get $reach $buffer]
     set timed [lmap endpoint $ends {expr {[dict exists $figures $endpoint] ? $endpoint : [continue]}}]
-    set row [dict create buffer $buffer mode $mode endpoints [llength $timed]]
+    set row [dict create buffer $buffer stage [dict get $stage_of $buffer] mode $mode endpoints [llength $timed]]
     if {![llength $timed]} {
       dict set row class untimed
       dict set row endpoint [join $ends ,]
@@ -485,17 +631,68 @@ if {[llength $sdc_files] > 1} {
     lappend links $row
   }
   write_rows $links_file $link_columns $links
+  exit 0
 }
 
-# merge the modes
-# With test_mode at 1 the timer passes no rising edge through the clock
-# gates, so gated registers are unclocked in shift mode and their rows come
-# from the functional mode, whose clock edges are the same.
-set rows [tightest_rows $rows buffer]
-set links [tightest_rows $links endpoint]
+# inputs
+if {$def_file eq "" || $spef eq ""} {
+  fail "give the layout as HOLD_DEF and its parasitics as HOLD_SPEF"
+}
+foreach path [concat $def_file $spef $sdc_files] {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+set modes {}
+foreach sdc $sdc_files {
+  regsub {^.*_} [file rootname [file tail $sdc]] {} mode
+  if {[dict exists $modes $mode]} {
+    fail "two constraint files of mode $mode"
+  }
+  dict set modes $mode $sdc
+}
+
+# hold cells of the layout
+set layout_cells [def_hold_cells $def_file]
+set flow_cells [lsort [lmap {name stage} $layout_cells {expr {$stage eq "flow" ? $name : [continue]}}]]
+set eco_cells [lsort [lmap {name stage} $layout_cells {expr {$stage eq "eco" ? $name : [continue]}}]]
+set checks {}
+
+# The flow's last hold repair runs on global routes, and no later step of
+# the flow adds or removes a hold cell, so the layout must hold exactly the
+# flow's hold cells of that stage.
+set repaired_def [setting HOLD_REPAIRED_DEF ""]
+if {$repaired_def ne ""} {
+  if {![file readable $repaired_def]} {
+    fail "cannot read $repaired_def"
+  }
+  set repaired [lsort [dict keys [def_hold_cells $repaired_def]]]
+  if {$flow_cells ne $repaired} {
+    fail "the layout holds [llength $flow_cells] of the flow's hold cells and $repaired_def\
+      [llength $repaired]: [differences $flow_cells $repaired]"
+  }
+  lappend checks "flow cells as in [file tail $repaired_def] ([llength $repaired])"
+}
+
+set eco_report [setting HOLD_ECO_REPORT ""]
+if {$eco_report ne ""} {
+  if {![file readable $eco_report]} {
+    fail "cannot read $eco_report"
+  }
+  set listed [lsort [eco_report_cells $eco_report]]
+  if {$eco_cells ne $listed} {
+    fail "the layout holds [llength $eco_cells] ECO hold cells and $eco_report lists\
+      [llength $listed]: [differences $eco_cells $listed]"
+  }
+  lappend checks "ECO cells as in [file tail $eco_report] ([llength $listed])"
+} elseif {[llength $eco_cells]} {
+  fail "the layout holds [llength $eco_cells] ECO hold cells, and no ECO report (HOLD_ECO_REPORT) lists them"
+}
 
 # inserted counts in the logs
-set log_dir [file join [file dirname $layout] logs]
+# A repair that is taken back leaves its count in the log, so the logs can
+# exceed the layout, but never fall short of it.
+set log_dir [file join [file dirname $def_file] logs]
 set logs [setting HOLD_LOGS [lmap log {cts.log route.log} {
   expr {[file readable $log_dir/$log] ? "$log_dir/$log" : [continue]}
 }]]
@@ -510,17 +707,107 @@ foreach log $logs {
   lappend logged "[file tail $log] $count"
 }
 set logged_total [tcl::mathop::+ 0 {*}[lmap entry $logged {lindex $entry 1}]]
+if {[llength $logs] && $logged_total < [llength $flow_cells]} {
+  fail "the layout holds [llength $flow_cells] of the flow's hold cells, but the logs report $logged_total inserted"
+}
+
+# passes
+set pass_limit [setting HOLD_PASS_LIMIT 600]
+set rows {}
+set links {}
+set rows_of {}
+set layout_figures {}
+set times {}
+dict for {mode sdc} $modes {
+  set ::env(HOLD_PASS) $mode
+  set ::env(HOLD_SDC) $sdc
+  set ::env(HOLD_ROWS) [file rootname $rows_file].$mode.tsv
+  set mode_root [file rootname $::env(HOLD_ROWS)]
+  file delete $::env(HOLD_ROWS) $mode_root.links.tsv $mode_root.layout.tsv $mode_root.log
+  set start [clock seconds]
+  set failed [catch {exec timeout -k 30 $pass_limit [setting HOLD_TOOL openroad] -no_init -exit [info script] \
+    >& $mode_root.log} message options]
+  set log_text ""
+  if {[file readable $mode_root.log]} {
+    set channel [open $mode_root.log]
+    set log_text [read $channel]
+    close $channel
+  }
+  puts -nonewline $log_text
+  if {$failed} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
+      fail "the $mode pass timed out after $pass_limit s"
+    }
+    set errors [regexp -all -inline -line {^(?:Error|\[ERROR).*$} $log_text]
+    fail "the $mode pass failed: [expr {[llength $errors] ? [lindex $errors end] : $message}]"
+  }
+  lappend times "$mode [expr {[clock seconds] - $start}] s"
+
+  # Each pass must class every hold cell of the layout once.
+  set mode_rows [read_rows $::env(HOLD_ROWS) $columns]
+  set names [lsort [lmap row $mode_rows {dict get $row buffer}]]
+  if {$names ne [lsort [dict keys $layout_cells]]} {
+    fail "the $mode pass classed [llength $names] hold cells and the layout holds\
+      [dict size $layout_cells]: [differences $names [dict keys $layout_cells]]"
+  }
+  foreach row $mode_rows {
+    if {[dict get $row stage] ne [dict get $layout_cells [dict get $row buffer]]} {
+      fail "the $mode pass gives [dict get $row buffer] to stage [dict get $row stage]"
+    }
+  }
+  dict set rows_of $mode $mode_rows
+  lappend rows {*}$mode_rows
+  lappend links {*}[read_rows $mode_root.links.tsv $link_columns]
+  set figures {}
+  foreach row [read_rows $mode_root.layout.tsv $layout_columns] {
+    dict set figures [dict get $row figure] [dict get $row value]
+  }
+  if {[dict size $layout_figures] && $figures ne $layout_figures} {
+    fail "the $mode pass reads other layout figures: $figures"
+  }
+  set layout_figures $figures
+}
+unset ::env(HOLD_PASS)
+set ::env(HOLD_SDC) $sdc_files
+
+# merge the modes
+# With test_mode at 1 the timer passes no rising edge through the clock
+# gates, so gated registers are unclocked in shift mode and their rows come
+# from the functional mode, whose clock edges are the same.
+set rows [tightest_rows $rows buffer]
+set links [tightest_rows $links endpoint]
+if {[llength $rows] != [dict size $layout_cells]} {
+  fail "[llength $rows] hold cells after the merge, [dict size $layout_cells] in the layout"
+}
 
 set report [open $report_file w]
 puts $report "design $top"
-puts $report "layout $layout"
+puts $report "layout $def_file"
 puts $report "parasitics $spef"
 puts $report "corner $corner"
-puts $report "constraints [setting HOLD_SDC {}]"
+puts $report "constraints $sdc_files"
 puts $report "unit ps"
-puts $report "hold buffers [llength $rows]"
+puts $report "hold cells [llength $rows], flow [llength $flow_cells], ECO [llength $eco_cells]"
+puts $report "placed cells [dict get $layout_figures placed_cells] (fill, decap and tap cells left out)"
+puts $report "cell area [dict get $layout_figures cell_area_um2] um2, utilization\
+  [dict get $layout_figures utilization_pct]% (fill and decap left out)"
 if {[llength $logs]} {
   puts $report "logged [join $logged {, }], total $logged_total"
+}
+foreach check $checks {
+  puts $report "checked $check"
+}
+puts $report "passes [join $times {, }]"
+
+# counts by class in each mode
+set line "%-30s[string repeat { %8s} [expr {[dict size $modes] + 1}]]"
+puts $report ""
+puts $report [format $line class {*}[dict keys $modes] merged]
+foreach {class label} $classes {
+  puts $report [format $line "$class $label" {*}[lmap mode [dict keys $modes] {
+    llength [select [dict get $rows_of $mode] class $class]
+  }] [llength [select $rows class $class]]]
 }
 
 # table by class
@@ -578,6 +865,7 @@ foreach key [lsort [dict keys $kinds]] {
 }
 close $report
 
-if {[llength $logs] && $logged_total != [llength $rows]} {
-  error "hold_buffers: [llength $rows] buffers named $prefix*, but the logs report $logged_total inserted"
-}
+puts "summary: hold cells [llength $rows] (flow [llength $flow_cells], ECO [llength $eco_cells]) of\
+  [dict get $layout_figures placed_cells] placed cells, [join [lmap {class label} $classes {
+    format "%s %d" $class [llength [select $rows class $class]]
+  }] {, }]"
