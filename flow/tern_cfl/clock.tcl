@@ -111,3 +111,123 @@ dict for {bank pair} $bank_rams {
   lappend macro_cells $mouth $leaf
 }
 set_dont_touch [get_cells [lmap inst $macro_cells {$inst getName}]]
+
+# update capture branch
+# The skid buffer's upd_* capture registers take a branch of their own,
+# tapped from the register tree at the net that brings their early arrival
+# at FF nearest the registers' mean less the lead below. The specification
+# derives the lead (Hold repair). Each sink is the clock gate above a
+# capture register, or the register itself where it is ungated.
+set update_capture_lead 0.0
+set branch_cell BUFx12f_ASAP7_75t_L
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set capture_regs {}
+foreach pin [get_pins -quiet [get_fanout -from [get_ports -filter "direction == input" upd_*] -endpoints_only -flat]] {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    dict set capture_regs [$inst getName] $inst
+  }
+}
+if {![dict size $capture_regs]} {
+  error "clock: no register captures an upd_* input"
+}
+set branch_sinks {}
+dict for {name inst} $capture_regs {
+  set sink [$inst findITerm CLK]
+  set net [$sink getNet]
+  while {[set driver [clock_driver $net]] ne ""} {
+    set driver_inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set sink [$driver_inst findITerm CLK]
+      break
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  dict set branch_sinks [$sink getInst] [$sink getName] $sink
+}
+set branch_sinks [dict values [dict map {inst pins} $branch_sinks {lindex [dict values $pins] 0}]]
+
+# candidate taps: the nets above the first sink, up the trunk to the root
+# buffer's output
+set taps {}
+set net [[lindex $branch_sinks 0] getNet]
+while {[set driver [clock_driver $net]] ne ""} {
+  set net [[[$driver getInst] findITerm A] getNet]
+  if {[llength [$net getBTerms]]} break
+  lappend taps $net
+}
+
+set_propagated_clock [all_clocks]
+proc capture_lead {} {
+  global capture_regs
+  estimate_parasitics -placement
+  set all {}
+  set captured {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_min_rise]
+    lappend all $arrival
+    if {[dict exists $capture_regs [$inst getName]]} {
+      lappend captured $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$all] / [llength $all] - [tcl::mathop::+ {*}$captured] / [llength $captured]}
+}
+
+# Each tap is tried with the sinks hung on a buffer at their centre, and
+# the nearest to the lead is kept.
+set x 0
+set y 0
+foreach sink $branch_sinks {
+  lassign [$sink getAvgXY] found sink_x sink_y
+  set x [expr {$x + $sink_x / double([llength $branch_sinks])}]
+  set y [expr {$y + $sink_y / double([llength $branch_sinks])}]
+}
+set branch [clock_buffer clk_update_capture $branch_cell [microns [expr {round($x)}]] [microns [expr {round($y)}]]]
+set branch_net [drive $branch clk_update_capture]
+set tree_lead [capture_lead]
+set best ""
+foreach tap $taps {
+  [$branch findITerm A] connect $tap
+  set old_nets [lmap sink $branch_sinks {$sink getNet}]
+  foreach sink $branch_sinks {
+    $sink disconnect
+    $sink connect $branch_net
+  }
+  set lead [capture_lead]
+  if {$best eq "" || abs($lead - $update_capture_lead) < abs($best_lead - $update_capture_lead)} {
+    set best $tap
+    set best_lead $lead
+  }
+  foreach sink $branch_sinks old $old_nets {
+    $sink disconnect
+    $sink connect $old
+  }
+  [$branch findITerm A] disconnect
+}
+# The tree's own branch stays where no tap comes nearer the lead.
+if {abs($tree_lead - $update_capture_lead) <= abs($best_lead - $update_capture_lead)} {
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $branch_net
+  puts "clock: [llength $branch_sinks] update capture sinks stay on the tree, lead [format %.1f $tree_lead] ps at FF\
+    (nearest tap [$best getName] [format %.1f $best_lead] ps, aimed at [format %.1f $update_capture_lead] ps)"
+} else {
+  [$branch findITerm A] connect $best
+  foreach sink $branch_sinks {
+    $sink disconnect
+    $sink connect $branch_net
+  }
+  set_dont_touch [get_cells clk_update_capture]
+  puts "clock: [llength $branch_sinks] update capture sinks on [$best getName], lead [format %.1f $best_lead] ps at FF\
+    (tree alone [format %.1f $tree_lead] ps, aimed at [format %.1f $update_capture_lead] ps)"
+}

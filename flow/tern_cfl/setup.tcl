@@ -49,10 +49,12 @@ set place_density 0.5
 # repair margins, in ps
 # Each hold repair aims at the 6 ps that every endpoint keeps at sign-off,
 # plus the gap between its own timing and sign-off's that 99% of the
-# endpoints near the margin stay within on the 1.0 layouts: 2.6 ps after
-# the tree and 4.7 ps on global routes.
+# endpoints near the margin stay within. Measured on the first layouts of
+# this flow in both revisions, the gaps are 2.0 ps after the tree and 2.4 ps
+# on global routes. On the 1.0 layouts they were 2.6 and 4.7 ps, the latter
+# from the update inputs of Revision B.
 set setup_margin 10
-set hold_margin {cts 8.6 groute 10.7}
+set hold_margin {cts 8.0 groute 8.4}
 
 # Hold is repaired with the delay cell alone. Its 34 ps at FF covers the
 # 5 to 30 ps that most short paths lack with one cell, where a BUFx2 gives
