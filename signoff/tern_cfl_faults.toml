@@ -32,15 +32,11 @@ fails = "bench:run/test=reset_clk"
 patch = "tests/faults/r7_emit_kept.patch"
 fails = "bench:run/test=reset_clk"
 
-# R8, core sized from placement
-# The layout is rebuilt from the floorplan and judged at the final stage.
-[[fault]]
-name = "r8_core_from_placement"
-patch = "tests/faults/r8_core_from_placement.patch"
-build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make final THREADS=2"
-command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-floorplan-final OWN_STAGE=6_final"
-says = "1 failed (utilization)"
-needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/6_final.def"]
+# R8, core sized from placement, is no longer planted. With the hold cells
+# of release 1.1 the area added after placement is 0.45 points, so the core
+# that tests/faults/r8_core_from_placement.patch sizes from placement (1,050
+# rows) ends at 44.46%, inside the floorplan check's 44 +- 1, and the check
+# rightly passes it. The design review gives the figures.
 
 # R9, macro clock tap
 # The layout is rebuilt from the clock tree and judged at the final stage.
