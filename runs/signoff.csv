@@ -2,32 +2,32 @@ name,figure,value
 tern_cfl,bench_emit_latency_cycles,9
 tern_cfl,bench_records_per_cycle,0.796
 tern_cfl,bench_updates_per_cycle,0.796
-tern_cfl,cell_area_um2,5630.07
+tern_cfl,cell_area_um2,5254.33
 tern_cfl,core_area_um2,65325.2
 tern_cfl,die_area_um2,66443
 tern_cfl,excepted_endpoints,984
 tern_cfl,exceptions,17
-tern_cfl,hold_slack_ns,0.008915
+tern_cfl,hold_slack_ns,0.007956
 tern_cfl,max_delays_ns,5.9697
 tern_cfl,period_ns,0.9697
-tern_cfl,power_mw,139.299
-tern_cfl,setup_slack_ns,0.05736
+tern_cfl,power_mw,137.927
+tern_cfl,setup_slack_ns,0.055135
 tern_cfl,synth_cells,22845
 tern_cfl,timed_endpoints,38870
-tern_cfl,wire_length_um,828462
+tern_cfl,wire_length_um,831838
 tern_cfl_revb,bench_emit_latency_cycles,9
 tern_cfl_revb,bench_records_per_cycle,0.796
 tern_cfl_revb,bench_updates_per_cycle,0.796
-tern_cfl_revb,cell_area_um2,5688.98
+tern_cfl_revb,cell_area_um2,5310.15
 tern_cfl_revb,core_area_um2,59861.2
 tern_cfl_revb,die_area_um2,60926.6
 tern_cfl_revb,excepted_endpoints,984
 tern_cfl_revb,exceptions,17
-tern_cfl_revb,hold_slack_ns,0.006594
+tern_cfl_revb,hold_slack_ns,0.00696
 tern_cfl_revb,max_delays_ns,5.9697
 tern_cfl_revb,period_ns,0.9697
-tern_cfl_revb,power_mw,139.31
-tern_cfl_revb,setup_slack_ns,0.046382
+tern_cfl_revb,power_mw,138.216
+tern_cfl_revb,setup_slack_ns,0.059324
 tern_cfl_revb,synth_cells,22845
 tern_cfl_revb,timed_endpoints,38870
-tern_cfl_revb,wire_length_um,804984
+tern_cfl_revb,wire_length_um,807207
