@@ -119,9 +119,13 @@ and is updated as the tests land.
        measured base utilization U.
      - The project's floorplan check at sign-off: 44.00% on the base
        outline sized from the first full pass (run S6), 44.01% in run S9,
-       and 48.10% in Revision B's 90-row outline (run B4). Planted fault ``tests/faults/r8_core_from_placement.patch`` (1,050
-       rows), rebuilt from the floorplan, fails the floorplan check at 45.08%,
-       only 0.08 points outside its tolerance.
+       and 48.10% in Revision B's 90-row outline (run B4); 43.44% and
+       47.47% in release 1.1 (runs S10 and B5). Planted fault
+       ``tests/faults/r8_core_from_placement.patch`` (1,050 rows), rebuilt
+       from the floorplan, failed the floorplan check at 45.08% in release
+       1.0, only 0.08 points outside its tolerance. With release 1.1's hold
+       cells the same core ends at 44.46%, inside the tolerance, so the
+       failing case no longer holds and the fault is no longer planted.
    * - R9
      - Tapped from the trunk near the south pin, the south macros lead the
        flops by about 250 ps. A typical-only macro's early clock-to-output
@@ -248,9 +252,10 @@ twice the planned size of about 35,000 placed cells.
        outline, a 23.76 um strip where at least 24.21 um is needed.
    * - I2
      - Revision B's worst hold was +0.2 ps at FF, from ``upd_data[7]`` into
-       the skid buffer, while the flow's own timing read +5.7 ps there. Flat
-       timing of the chip's top reads hold inside a block 4 to 6 ps worse on
-       this kit, which would make it negative.
+       the skid buffer, while the flow's own timing read +5.7 ps there. Any
+       hold lost in the chip's flat timing of the block (an allowance of a
+       few ps, which no run of the project has measured) would make it
+       negative.
      - high
      - The clock tree's skew is bounded to 10 ps, which keeps the skid
        buffer's and the record register's gated branches near the mean
@@ -273,12 +278,11 @@ twice the planned size of about 35,000 placed cells.
      - Counted by class from the layout. Most (about 60%) sit on scan links
        between flops behind different clock gates, where the derate on the
        clock paths that the two flops do not share leaves a link with no
-       logic about 3 ps short of the repair's 10 ps margin. Recovering them,
-       for example by ordering the chains by clock gate, is left for a later
-       release.
-     - Run H2, with ``scripts/hold_buffers.tcl`` on each final layout.
-       No fault is planted, since the finding is a count and no check
-       bounds it.
+       logic about 3 ps short of the repair's 10 ps margin. Release 1.1
+       recovers them (I7).
+     - Run H2, with ``scripts/hold_buffers.tcl`` on each final layout, and
+       run H3 for release 1.1. No fault is planted, since the finding is a
+       count and no check bounds it.
    * - I4
      - The flow had no ECO file and no scripted ECO stage, which the
        statement of work's flow names.
@@ -320,3 +324,135 @@ twice the planned size of about 35,000 placed cells.
      - ``[[fault]]`` entries for each finding that a change can bring back,
        and the views committed in ``handoff/`` with ``[[rebuilt]]`` entries.
      - Sign-off's ``faults`` and ``rebuilt`` checks in the release run.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again from the repository, with one whole sign-off
+of both revisions from a clean checkout as its only run. Five findings
+came back, and release 1.1 answers the first four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I7
+     - Hold cells were 7,400 of 34,789 placed cells in the base and 7,942 in
+       Revision B. The chains were stitched by location only, so 5,015 of
+       8,245 scan links joined two gated branches, and such a link, with no
+       logic and about 3 ps of hold, took buffers at the stock 10 ps margin.
+     - medium
+     - Release 1.1: chains by clock gate, hold repair with the delay cell
+       alone, and repair margins from the measured gap to sign-off (see the
+       plan review below).
+     - The floorplan check counts the links (49 across gates, at most 67
+       allowed) and fails a stitch by location. ``make hold-buffers`` on
+       both signed-off layouts (run H3).
+   * - I8
+     - With ``scan_en`` at 1 the open timer passes no clock through an
+       ``ICGx*`` cell, so a chain head on a gated flop fed from ``scan_in``,
+       and the lockup latch's link, were timed in neither mode of the flow,
+       while the README said that both modes were timed.
+     - medium
+     - Every chain starts and ends on an ungated flop, and both flops
+       around the lockup latch are ungated. The integration notes and the
+       README say what the flow's shift timing covers.
+     - The floorplan check fails a gated chain end or latch neighbour, with
+       a failing case of each in its tests. The scan-port and latch paths
+       at FF and SS in run H3.
+   * - I9
+     - R4 has no test. Every bench run passes with the read-ahead window
+       taken out, which leaves 0.565 record per cycle and about 300 slots
+       waiting in the list under full credit.
+     - medium
+     - A workload run that bounds the record rate under full credit, to be
+       added when the testbench is next opened. It is held at release 1.0
+       for 1.1.
+     - Open.
+   * - I10
+     - The hold-buffer count did not finish on the signed-off layouts: it
+       stopped on Revision B's "41 removed" buffers, and the base's shift
+       pass timed out after 25 minutes. It did not count the ECO stage's
+       cells.
+     - medium
+     - The count takes the flow's cells from the last hold repair's layout
+       and the ECO stage's from its report, and runs each mode in a child
+       under a time limit. The 41 were a repair inside the router's setup
+       repair that was taken back whole. The shift pass no longer searches
+       paths through buffers whose endpoints have no clock.
+     - ``tests/test_hold_buffers.py`` (a good count and nine bad inputs).
+       ``make hold-buffers`` on the 1.0 layouts (7,400 and 7,944, the
+       latter with 2 ECO cells) and on both 1.1 layouts in run H3.
+   * - I11
+     - The integration notes, the release notes, the ECO run record and this
+       table said that hold inside a block reads 4 to 6 ps worse in flat
+       timing of a chip's top on this kit. No run of the project measured
+       that.
+     - low
+     - The 6 ps left at every endpoint is stated as the hand-off's
+       allowance for hold lost in the chip's flat timing, a loss that no run
+       of the project has measured, and the chip is asked to time the block
+       flat.
+     - The integration notes, both release notes and run E1 say so.
+
+Review of the hold-recovery plan
+--------------------------------
+
+The plan's section on release 1.1 was given, with the requirements and the
+1.0 run records, to a reviewer who had no part in it, to hunt faults of the
+change against the budgets and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The margin was to be 6 ps plus run X1's gap (0.35 ps at most), but X1
+       compared the final stage, which repairs nothing. The repairs run
+       after the tree and on global routes with estimated parasitics, and
+       Revision B's ``upd_data[7]`` endpoint moved 9.8 ps between its
+       repair and sign-off. At 6.35 ps it would miss hold by about 3.4 ps.
+     - high
+     - Each repair's gap is measured per endpoint against sign-off, in both
+       modes at FF and SS, and its margin is 6 ps plus the 99th percentile:
+       8.0 ps after the tree and 8.4 ps on global routes, from the first
+       1.1 layouts (1.0: 2.6 and 4.7 ps of gap). The ECO stage lifts what
+       is left.
+     - Run M1. Sign-off hold of both 1.1 layouts at FF and SS, at least
+       6 ps at every endpoint (+8.0 ps base, +7.0 ps Revision B, runs S10
+       and B5), with empty ECO change lists.
+   * - P2
+     - The count matched ``hold<N>`` cells only, while the ECO stage names
+       its cells ``eco_hold*``, so a lower margin would move cells where
+       the 2,500 target would not see them. The count also failed on the
+       1.0 layouts.
+     - high
+     - The target counts the flow's and the ECO stage's cells together and
+       gives the ECO share, and the count finishes on both signed-off
+       layouts in both modes (I10).
+     - ``make hold-buffers`` on both revisions' signed-off layouts (run
+       H3).
+   * - P3
+     - An input port register clocked early also launches. A lead of 14 to
+       20 ps at FF costs 15 to 21 ps of hold on every path that it
+       launches, so up to 520 buffers would come back unless those paths
+       had that much to spare.
+     - medium
+     - The lead is sized from both sides in the specification (Hold
+       repair). The launched paths had at least 9.8 ps, which allows 3.6 ps
+       of shift, and the delay cell lets the inputs manage with 0.6 ps, so
+       the lead is 0 and the clock script keeps the tree's branch, which is
+       within the window. ``crd_*`` and the outputs stay at the mean.
+     - Run L1: a 19.6 ps lead gave 2,553 hold cells against 2,307, with 382
+       more into the issue registers, and 10 ps less setup. Port skew at
+       sign-off 7.3 ps (base) and 6.0 ps (Revision B) in runs S10 and B5.

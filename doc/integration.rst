@@ -58,11 +58,13 @@ ports               external delay     clock
 Every input is expected to be driven by a cell no stronger than
 ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
 
-Hold inside the block has read 4 to 6 ps worse in flat timing of a chip's
-top than in the block alone on this kit. Each revision is therefore handed
-over with at least 6 ps of hold slack at every endpoint at SS and FF in both
-modes, and the chip should time the block flat, with its SPEF, rather than
-rely on that margin. The ECO stage of the block's flow lifts any endpoint
+Each revision is handed over with at least 6 ps of hold slack at every
+endpoint at SS and FF in both modes. The 6 ps is an allowance for hold lost
+between the block timed alone and the chip's flat timing of it, which
+differs in parasitics at the boundary, clock arrivals and derates. No run
+of this project has measured that loss, so the allowance is not a bound on
+it: the chip should time the block flat, with its SPEF, and set its own
+hold margin from that. The ECO stage of the block's flow lifts any endpoint
 that its sign-off finds under 6 ps. ``clk_reg`` is
 asynchronous to ``clk``. Both resets are asynchronous and are synchronized
 inside the block. A reset pulse must last at least four cycles of its clock.
@@ -85,8 +87,9 @@ budget for a rail must leave this block its 3%. Each slot macro is counted at
 Scan
 ----
 
-The block has eight scan chains of 1,031 to 1,035 elements, from
-``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement.
+The block has eight scan chains of 1,031 or 1,032 flops, from
+``scan_in[i]`` to ``scan_out[i]``, stitched after placement through whole
+clock-gate groups in order of location.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 10 ns. The scan flops (``SDFH``) have only an inverting output, so a chain
 inverts its data once per flop. The length and parity of every chain are
@@ -94,6 +97,16 @@ written by the stitch to the chain file (``reports/place.scan_chains.tsv``)
 that a tester reads. One chain carries the ``clk_reg`` flops ahead of its
 ``clk`` flops, behind a lockup latch. ``test_mode`` = 1 also takes each reset
 pin straight to its domain, past the synchronizer.
+
+Every chain starts and ends on an ungated flop, and the flops on both sides
+of the lockup latch are ungated. With ``scan_en`` at 1 the open timer passes
+no clock through a clock gate, so the block's shift-mode timing covers the
+``scan_in`` and ``scan_out`` paths, the latch's links and the links between
+ungated flops. It leaves every gated flop unclocked, so the flow repairs the
+7,900 links within one gate and the 49 across gates by their timing in the
+functional mode, which has the same clock edges and times each scan input's
+hold as well. The sign-off command clocks the gated flops in shift mode, so
+its shift timing covers every link.
 
 Hand-off views
 --------------

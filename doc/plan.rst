@@ -548,7 +548,9 @@ miss hold by about 40 ps (review finding R9).
 The next-pointer macros are clocked like the flops, because their read loop
 runs from macro to macro and their few inputs can take hold buffers.
 ``clk_reg`` has its own small tree from the south gap to the ``clk_reg`` flops
-below the north gap. ``scan_en`` has a buffer tree.
+below the north gap. ``scan_en`` has a buffer tree. The skid buffer's
+``upd_*`` capture registers may take a branch of their own off the tree or
+the trunk, which Hold repair sizes.
 
 Timing plan
 -----------
@@ -609,18 +611,119 @@ Scan and clock gating
 
 Synthesis keeps plain flops. After the floorplan a script swaps them for
 ``SDFH`` scan flops, whose output is inverted, and after the first global
-placement it stitches eight chains of nearly equal length by location. The
-design has about 7,700 flops (estimate: 2,048 of window data, 1,076 in the
-skid buffer, about 2,600 in IS to WB, 1,024 dirty flags and the rest in the
-record, list and register logic), so a chain holds about 970. The ``clk_reg``
-flops share a chain with ``clk`` flops behind a lockup latch (``DLL``). No
-chain ends on a synchronizer's first stage. In mode ``shift`` both clocks run
-at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+placement it stitches eight chains whose lengths differ by one flop at most.
+The design has 8,253 scan flops, so a chain holds 1,031 or 1,032. The
+``clk_reg`` flops lead one chain behind a lockup latch (``DLL``). No chain
+ends on a synchronizer's first stage, and a synchronizer's second stage
+follows its first. In mode ``shift`` both clocks run at 10 ns with
+``scan_en`` = 1 and ``test_mode`` = 1.
+
+Each chain runs through whole clock-gate groups, in serpentine order by
+location within a group, and the next group is the one with an end nearest
+the last flop. A group is split only where a chain must end. The gate of
+each flop is found by tracing its clock pin back to the first ``ICGx*`` cell.
+A link between two gates loses the reconvergence credit below the split of
+their branches, about 5.5 ps at FF, and has no logic, so it needs a hold cell
+where a link within one gate does not. On the base placement the links are:
+
+=========================  ===================  ================
+link                       stitch by location   stitch by gate
+=========================  ===================  ================
+within one gate            2,874                7,900
+across gates               5,015                49
+with an ungated end        356                  296
+=========================  ===================  ================
+
+The first and last flop of every chain are ungated flops, and so are the
+``clk_reg`` flop in front of the lockup latch and the ``clk`` flop behind it.
+With ``scan_en`` at 1 the open timer passes no clock through an ``ICGx*``
+cell, so in mode ``shift`` it times only the links between ungated flops,
+the ``scan_in`` and ``scan_out`` paths at the chain ends and the latch's two
+links. Every gated flop is unclocked there, so the flow repairs the 7,900 links
+within a gate and the 49 across gates by their timing in mode ``func``,
+which has the same clock edges and checks each scan input's hold too. The
+sign-off command clocks the gated flops in mode ``shift`` and times every
+link, and the scan shift simulation runs every chain through.
 
 Clock gates are ``ICGx*`` cells behind ``cfl_clock_gate``, with the test
 enable on ``scan_en``. Every register group of 32 bits or more that has an
 enable is gated: the skid buffer entries, the pipeline registers, the window
 entries, the record registers and the counters.
+
+Hold repair
+-----------
+
+Every endpoint keeps at least 6 ps of hold slack at FF and SS in both modes
+at sign-off. That is the allowance left to the chip for the hold lost
+between this block timed alone and the chip's top: a loss that no run of
+this project has measured, and that the chip team sets against its own flat
+timing.
+
+Hold is repaired twice in the flow, after the clock tree on placement
+parasitics and on global routes, then the ECO stage lifts what sign-off
+still finds under 6 ps. Each repair aims at 6 ps plus the gap between its
+own timing and sign-off's, measured endpoint by endpoint in both modes at
+FF and SS over the endpoints that the stage saw under 20 ps, and the margin
+covers 99% of them. The rest are left to the ECO stage. The gap was first
+measured on the 1.0 layouts of both revisions, then on the first layouts of
+this flow, which repair with delay cells and stitch the chains by gate (run
+M1). The margins follow the second measurement.
+
+=====================  ==========  =========  ======  ======  ======  ======  ========
+repair                 layouts     endpoints  p50     p95     p99     max     margin
+=====================  ==========  =========  ======  ======  ======  ======  ========
+after the clock tree   1.0         32,348     −0.4    1.5     2.6     8.5
+after the clock tree   first 1.1   29,778     0.2     1.1     2.0     9.0     8.0 ps
+on global routes       1.0         21,150     0.2     2.3     4.7     9.0
+on global routes       first 1.1   22,850     0.3     1.4     2.4     5.7     8.4 ps
+=====================  ==========  =========  ======  ======  ======  ======  ========
+
+Gaps are in ps, stage less sign-off. On the 1.0 layouts the largest gaps on
+global routes were at the ``upd_*`` capture registers of Revision B, whose
+input delays count from the mean clock arrival that each stage takes
+afresh.
+
+Hold is repaired with the ``HB4xp67`` delay cell alone, which the rest of the
+flow never uses. It gives about 34 ps at FF, where a short path between two
+gated branches lacks 5 to 30 ps, so one cell usually serves where the
+``BUFx2`` of 1.0 (13 ps) came two or three in a row. Its 70 ps at SS comes
+off setup, which such paths have to spare. The ECO stage keeps to buffers.
+
+The skid buffer's ``upd_*`` capture registers lack hold at their inputs,
+because an input's minimum delay of 0 counts from the mean arrival while
+their capture clock is derated late over its whole path. A lead on their
+branch would give them that hold back, and take as much from every path
+that they launch. On the 1.0 layouts at FF (run M1):
+
+=====================================================  ==========  ==========
+figure                                                 base        Revision B
+=====================================================  ==========  ==========
+capture registers after the mean arrival               1.9 ps      1.6 ps
+worst input hold slack without hold cells              −29.2 ps    −27.7 ps
+median input hold slack without hold cells             −23.4 ps    −19.5 ps
+least hold slack of the launched paths (into IS)       12.4 ps     9.8 ps
+=====================================================  ==========  ==========
+
+The launched paths lose the shift of the registers' clock times 1.05, so the
+clock may move earlier by at most (9.8 − 6) / 1.05 = 3.6 ps from where 1.0
+had it. With at most one cell at each input, the input side needs
+6 + 29.2 − 13 = 22 ps of shift with a ``BUFx2`` and 6 + 29.2 − 34.6 =
+0.6 ps with a delay cell (its 36.4 ps at FF, derated early). The two sides
+meet only with the delay cell, between 0.6 and 3.6 ps of shift, which is a
+lead on the mean of −1.3 to +1.7 ps in the base and −2.5 to +2.0 ps in
+Revision B. The lead is therefore set to 0, the middle of the common window.
+
+The clock script finds the capture registers from the ``upd_*`` inputs, and
+their clock gates (or the registers themselves where ungated) by tracing
+their clock pins. It tries a branch buffer at their centre on each net of
+the tree above them and up the trunk, and keeps the branch only where a tap
+comes nearer the lead than the tree's own branch. The taps give leads
+of −5.0 ps (``clk_core``) and +19.6 ps (``clk_trunk_north``) against −1.1 ps
+for the tree, so the registers stay on the tree. A branch at the 19.6 ps
+lead (run L1) left 2,553 hold cells at global route in the base against
+2,307 without it, and 10 ps less setup slack, because the cells moved from
+the inputs to the paths that the registers launch. The ``crd_*`` and output
+port registers stay at the mean.
 
 Protocol models
 ---------------

@@ -6,7 +6,10 @@ outline and Revision B, whose north edge is 90 rows lower to give the
 neighbour above a full-width strip. Both come from one frozen RTL (commit
 ``95b25e0``) and one scan netlist, and are signed off with the same limits
 but for the outline. The release commit is ``fdb3cc2``, and its release run
-is described under `Release run`_.
+is described under `Release run`_. Release 1.1 has notes of its own and
+replaces these layouts. Release 1.0 is rebuilt from a clean clone checked
+out at ``fdb3cc2``, with an empty ``build/``, by ``make release``, which
+gives the sums below.
 
 Deliverables
 ------------
@@ -138,8 +141,9 @@ Ports
 Hold margin
    Every endpoint of both revisions has at least 6 ps of hold slack at SS
    and FF in both modes (worst +8.9 ps in the base, +6.6 ps in Revision B).
-   Hold inside a block has read 4 to 6 ps worse in flat timing of a top on
-   this kit, so the chip should time the block flat with its SPEF.
+   The 6 ps is the hand-off's allowance for hold lost in the chip's flat
+   timing of the block. No run of the project has measured that loss, so
+   the chip should time the block flat with its SPEF.
 
 Power
    The grid is fed at the chip's bump sites over the block, every 50 um in

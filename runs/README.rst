@@ -7,8 +7,9 @@ the worst of both modes at FF, in ps. Area is the standard-cell area with
 taps, without the 22,906 um2 of macros. A record of each run stands beside
 this table. ``signoff.csv`` holds the main figures of the last whole
 sign-off run of each revision, written by the sign-off command. Runs whose
-names begin with B are of Revision B. Run H2 counts the hold buffers of the
-layouts by class and is not a run of the flow.
+names begin with B are of Revision B. Runs H2 and H3 count the hold cells of
+the layouts by class, and run M1 compares each hold repair with sign-off;
+they are not runs of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +284,48 @@ layouts by class and is not a run of the flow.
      - 0
      - as S9 and B4
      - r1_release.rst
+   * - M1
+     - hold repairs against sign-off, 1.0 and first 1.1 layouts
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - m1_repair_gap.rst
+   * - L1
+     - base to detailed routing, update capture lead 19.6 ps
+     - +37.6 (global route)
+     - 0
+     - +10.7 (global route)
+     - 0
+     - 0
+     - not recorded
+     - l1_update_capture_lead.rst
+   * - S10
+     - release 1.1 base, whole sign-off, PASS
+     - +55.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,254 (cells)
+     - h3_hold_recovery.rst
+   * - B5
+     - release 1.1 Revision B, whole sign-off, PASS
+     - +59.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,310 (cells)
+     - h3_hold_recovery.rst
+   * - H3
+     - hold cells of S10 and B5 by class
+     - as S10 and B5
+     - 0
+     - as S10 and B5
+     - not applicable
+     - not applicable
+     - as S10 and B5
+     - h3_hold_recovery.rst

@@ -21,9 +21,9 @@ if any net outside that list differs.
 A change list comes from a sign-off run of ``6_final``
 (``signoff run ... -D layout=6_final --only timing``): ``scripts/eco_changes.py``
 writes a ``hold`` item with a 6 ps margin for every endpoint under 6 ps at FF
-or SS, in either mode. 6 ps is the margin that the integration notes leave
-to the chip, because hold inside a block has read 4 to 6 ps worse in flat
-timing of the top than in the block alone on this kit.
+or SS, in either mode. 6 ps is the allowance that the integration notes leave
+to the chip for hold lost in its flat timing of the block, a loss that no
+run of this project has measured.
 
 E1: Revision B's B3 layout
 --------------------------

@@ -308,11 +308,17 @@ Final layouts (S9 and B4)
 
 The script ran again on the ECO layouts of S9 and B4 (``7_eco``), in mode
 ``func`` alone. The run with both modes on the base layout timed out after
-25 minutes in its ``shift`` pass, which was not looked into, so the scan
-inputs fed from ``scan_in`` are not timed here. In Revision B the logs
-report 7,983 buffers inserted and the layout holds 7,942 named ``hold``:
-41 were removed by later repair. The script stops on that difference, as it
-should, after writing its table, which covers the 7,942 that remain.
+25 minutes in its ``shift`` pass, so the scan inputs fed from ``scan_in``
+are not timed here. In Revision B the logs report 7,983 buffers inserted and
+the layout holds 7,942 named ``hold``. The script stopped on that difference
+after writing its table, which covers the 7,942 that remain.
+
+Both faults of the count were found later (run H3). The shift pass searched
+for a path through each buffer whose endpoints have no clock in that mode,
+over 7,000 searches that found nothing; it now finishes in about 90 s. The
+41 were not removed by later repair, as first written here: they were a
+hold repair inside the router's setup repair after global routing, which
+the router took back whole, so they never reached a layout.
 
 .. list-table:: Hold buffers by class, final layouts, FF, medians in ps
    :header-rows: 1
