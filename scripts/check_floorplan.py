@@ -338,44 +338,25 @@ def next_element(design, pin_net, net, visited):
     return None
 
 
-def clock_domain(design, pin_net, instance, pin="CLK", depth=0):
+# The clock port above a pin and the first clock gate on the way, "ungated"
+# where there is none, or (None, None) where the trace reaches no port.
+def clock_source(design, pin_net, instance, pin="CLK", gate="ungated", depth=0):
     net = pin_net.get((instance, pin))
     if net is None or depth > 64:
-        return None
+        return None, None
     for driver, driver_pin in design.nets.get(net, []):
         if driver == "PIN":
             if driver_pin in ("clk", "clk_reg"):
-                return driver_pin
+                return driver_pin, gate
             continue
         if driver_pin not in OUTPUT_PINS:
             continue
         master = design.components[driver].master
         if master.startswith("ICG"):
-            return clock_domain(design, pin_net, driver, "CLK", depth + 1)
+            return clock_source(design, pin_net, driver, "CLK", driver if gate == "ungated" else gate, depth + 1)
         if PASS_CELLS.match(master):
-            return clock_domain(design, pin_net, driver, "A", depth + 1)
-    return None
-
-
-# The first clock gate above a pin, "ungated" when the trace reaches a clock
-# port first, and None when it reaches neither.
-def clock_gate(design, pin_net, instance, pin="CLK", depth=0):
-    net = pin_net.get((instance, pin))
-    if net is None or depth > 64:
-        return None
-    for driver, driver_pin in design.nets.get(net, []):
-        if driver == "PIN":
-            if driver_pin in ("clk", "clk_reg"):
-                return "ungated"
-            continue
-        if driver_pin not in OUTPUT_PINS:
-            continue
-        master = design.components[driver].master
-        if master.startswith("ICG"):
-            return driver
-        if PASS_CELLS.match(master):
-            return clock_gate(design, pin_net, driver, "A", depth + 1)
-    return None
+            return clock_source(design, pin_net, driver, "A", gate, depth + 1)
+    return None, None
 
 
 def link_kind(before, after):
@@ -408,7 +389,8 @@ def check_chains(design, report):
         covered.update(flops)
         if flops and SYNC_FIRST.search(flops[-1]):
             problems.append(f"chain {index} ends on synchronizer stage {flops[-1]}")
-        domains = [clock_domain(design, pin_net, n) for n in chain]
+        sources = [clock_source(design, pin_net, n) for n in chain]
+        domains = [domain for domain, _ in sources]
         for position in range(1, len(chain)):
             before, after = domains[position - 1], domains[position]
             behind_latch = LOCKUP.match(design.components[chain[position - 1]].master)
@@ -417,8 +399,8 @@ def check_chains(design, report):
 
         # With scan_en at 1 no clock passes a clock gate in the timer, so the
         # chain ends and both sides of a lockup latch must be ungated flops.
-        for name in chain:
-            gate_of[name] = clock_gate(design, pin_net, name)
+        for name, (_, gate) in zip(chain, sources):
+            gate_of[name] = gate
         ends = [("starts on", flops[:1]), ("ends on", flops[-1:])]
         for position, name in enumerate(chain):
             if LOCKUP.match(design.components[name].master):
