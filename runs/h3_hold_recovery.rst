@@ -19,6 +19,16 @@ stage's hold cells together. The 1.0 counts are from the same script on the
 1.0 layouts. The other figures are from the sign-off runs S9 and B4 (1.0)
 and S10 and B5 (1.1), and the utilization from the floorplan check.
 
+The count finished on both layouts in both modes, in 3.7 minutes for the
+base (func pass 109 s, shift 114 s) and 8.3 for Revision B beside a
+sign-off run. It fails on a bad input: on the 1.0 base layout with one
+flow cell renamed it stopped with ``FAIL hold_buffers: the layout holds
+7399 of the flow's hold cells and .../5_1_grt.def 7400: 1 missing
+(hold10000)``, and ``tests/test_hold_buffers.py`` holds nine bad inputs
+(a missing SPEF, a renamed flow cell, a renamed ECO cell, no ECO report,
+an unparsed line, fewer cells logged than placed, and a pass that drops a
+cell, crashes or times out).
+
 Counts
 ------
 
