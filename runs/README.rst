@@ -329,3 +329,12 @@ they are not runs of the flow.
      - not applicable
      - as S10 and B5
      - h3_hold_recovery.rst
+   * - R4
+     - release 1.1 run, PASS for both
+     - +55.1, +59.3
+     - 0
+     - +8.0, +7.0
+     - 0
+     - 0
+     - as S10 and B5
+     - h3_hold_recovery.rst

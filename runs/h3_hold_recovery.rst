@@ -114,3 +114,8 @@ change lists of both revisions are empty.
 Not run: the count at SS (its hold figures come from FF, where hold binds),
 and the power figures rest on the macros' specified power, so they are
 estimates.
+
+Release run R4 (``make release`` from a clean clone of ``ce283b3``) built the
+same ten deliverables byte for byte and gave SIGNOFF PASS for both
+revisions with the release bars; the release notes give its lines and
+sums.
