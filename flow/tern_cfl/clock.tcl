@@ -152,9 +152,9 @@ dict for {name inst} $capture_regs {
     }
     set net [[$driver_inst findITerm A] getNet]
   }
-  dict set branch_sinks [$sink getInst] [$sink getName] $sink
+  dict set branch_sinks "[[$sink getInst] getName]/[$sink getName]" $sink
 }
-set branch_sinks [dict values [dict map {inst pins} $branch_sinks {lindex [dict values $pins] 0}]]
+set branch_sinks [dict values $branch_sinks]
 
 # candidate taps: the nets above the first sink, up the trunk to the root
 # buffer's output
