@@ -687,7 +687,9 @@ Hold is repaired with the ``HB4xp67`` delay cell alone, which the rest of the
 flow never uses. It gives about 34 ps at FF, where a short path between two
 gated branches lacks 5 to 30 ps, so one cell usually serves where the
 ``BUFx2`` of 1.0 (13 ps) came two or three in a row. Its 70 ps at SS comes
-off setup, which such paths have to spare. The ECO stage keeps to buffers.
+off setup, which such paths have to spare: the least setup of an ``upd_*``
+input path at SS is about 195 ps in 1.1, against 285 ps in 1.0 (run H3).
+The ECO stage keeps to buffers.
 
 The skid buffer's ``upd_*`` capture registers lack hold at their inputs,
 because an input's minimum delay of 0 counts from the mean arrival while

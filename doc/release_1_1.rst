@@ -73,6 +73,7 @@ setup at SS, ``func``                      ≥ 0 ps              +57.4 / +55.1  
 hold at FF, both modes                     ≥ 0 ps              +8.9 / +8.0         +6.6 / +7.0
 hold left for the chip                     6 ps everywhere     met / met           met / met
 port skew at sign-off                      ≤ 48.5 ps           8.1 / 7.3           6.1 / 6.0
+least ``upd_*`` input setup at SS          ≥ 0 ps              +285.0 / +194.6     +260.8 / +207.7
 ``clk`` insertion (own check)              ≤ 350 ps            294.1 / 298.5       292.8 / 300.6
 slot-macro lead (own check)                50 to 150 ps        69.6–119.9 /        70.6–116.7 /
                                                                71.7–122.2          76.7–119.5

@@ -101,7 +101,14 @@ port skew, clock skew, ps      8.1, 12.9        7.3, 13.0        6.1, 11.6      
 slot-macro lead, ps            69.6 to 119.9    71.7 to 122.2    70.6 to 116.7    76.7 to 119.5
 static IR drop                 2.77%            2.75%            2.77%            2.76%
 SLVT share (own check)         1.40%            1.44%            1.03%            1.80%
+least ``upd_*`` setup at SS    +285.0           +194.6           +260.8           +207.7
 =============================  ===============  ===============  ===============  ===============
+
+The delay cells on the ``upd_*`` inputs take their setup margin at SS
+from about 285 ps to about 200 ps (``upd_index`` into the skid entries in
+1.1), since each costs about 70 ps there; the lead of the capture
+registers, which stayed 0, costs nothing. The figures are the least setup
+slack of paths from an ``upd_*`` port in sign-off's per-endpoint table.
 
 The worst setup path is still a 32-bit counter increment in ``cfl_regs``
 (``u_regs.g_counter[3].value[0]`` to ``value[31]`` in the base, +55.1 ps).
