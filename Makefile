@@ -16,6 +16,17 @@ CONFIG_NAME := $(BLOCK)_$(REVISION)
 START_NETLIST := $(BASE_DIR)/3_scan.v
 export START_NETLIST
 endif
+
+# functional ECOs
+# ECO=NAME builds a revision's ECO layout from that revision's signed-off
+# layout, in a build folder and with a sign-off configuration of its own
+# (see eco/NAME.mk).
+ECO ?=
+ifneq ($(ECO),)
+ECO_START_DIR := build/$(CONFIG_NAME)
+CONFIG_NAME := $(CONFIG_NAME)_$(ECO)
+DESIGN := build/$(BLOCK)_$(ECO)/src/design.json
+endif
 BUILD_DIR ?= build/$(CONFIG_NAME)
 CONFIG := signoff/$(CONFIG_NAME).toml
 export BLOCK BUILD_DIR THREADS REVISION
@@ -38,7 +49,9 @@ CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
 FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
 ECO_FILES := flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl
-PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) flow/lib/report%.tcl \
+# A functional ECO's stage and settings serve its own build alone.
+ECO_LOGIC_FILES := flow/lib/eco_logic.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
+PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) $(ECO_LOGIC_FILES) flow/lib/report%.tcl \
   flow/lib/picture.tcl flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 
@@ -149,7 +162,7 @@ eco-changes: $(BUILD_DIR)/6_final.def
 	@cat $(ECO_CHANGES)
 
 # the layout that is signed off and handed over
-LAYOUT := 7_eco
+LAYOUT := $(if $(ECO),8_eco,7_eco)
 export LAYOUT
 
 # GDS, merged by KLayout from the DEF and the cells' layouts
@@ -335,14 +348,18 @@ hold-buffers:
 own-checks:
 	@mkdir -p $(OWN_DIR) $(dir $(OWN_REPORT))
 	@rm -f $(OWN_DIR)/*.result
-	-@$(MAKE) --no-print-directory -k check-scan-shift check-reset-netlist check-reset-rtl check-cells \
-	  check-clock check-floorplan-final check-views > /dev/null
+	-@$(MAKE) --no-print-directory -k $(addprefix check-,$(subst _,-,$(subst floorplan,floorplan-final,$(OWN_CHECKS)))) \
+	  > /dev/null
 	@for name in $(OWN_CHECKS); do \
 	  cat $(OWN_DIR)/$$name.result 2>/dev/null || printf '%-14s FAIL  no result\n' $$name; \
 	done > $(OWN_REPORT)
 	@echo "own checks of $(OWN_STAGE), in $(OWN_REPORT):"
 	@cat $(OWN_REPORT)
 	@! grep -qv '^[a-z_]* *PASS ' $(OWN_REPORT)
+
+ifneq ($(ECO),)
+include eco/$(ECO).mk
+endif
 
 test:
 	python3 -m pytest -q tests
@@ -377,7 +394,9 @@ SIGNOFF_ARGS ?=
 # would otherwise pass to those builds through the environment.
 SIGNOFF_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u REVISION -u BUILD_DIR -u START_NETLIST
 
-signoff: gds $(ECO_WIRES) $(POWER_SOURCES) $(BUILD_DIR)/$(LAYOUT).v views
+SIGNOFF_INPUTS ?= $(ECO_WIRES) $(POWER_SOURCES)
+
+signoff: gds $(SIGNOFF_INPUTS) $(BUILD_DIR)/$(LAYOUT).v views
 	$(MAKE) --no-print-directory picture STAGE=$(LAYOUT)
 	status=0; $(SIGNOFF_ENV) signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
