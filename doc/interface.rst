@@ -176,12 +176,17 @@ address   register            bits    field             access   reset
 \                             1       ``LIST_EMPTY``    RO       1 (list empty)
 \                             2       ``RESET_SEEN``    W1C      1
 \                             15:8    ``OUTSTANDING``   RO       0
+\                             26:16   ``LIST_DEPTH``    RO       0
 0x0010    ``UPD_ACCEPTED``    31:0    count             RW       0
 0x0014    ``UPD_CONFLATED``   31:0    count             RW       0
 0x0018    ``REC_SENT``        31:0    count             RW       0
 0x001C    ``CREDIT_ERRORS``   31:0    count             RW       0
 0x0020    ``INDEX_ERRORS``    31:0    count             RW       0
 ========  ==================  ======  ================  =======  ===============
+
+``LIST_DEPTH`` is present in the ``list_depth`` layouts of release 1.2, in
+the base outline and in Revision B. The release 1.1 RTL and layouts do not
+have it, and there ``STATUS`` bits 26:16 read 0.
 
 ``UPD_EN``
    While 0, ``upd_ready`` is low. No update is accepted at an edge after the
@@ -210,6 +215,24 @@ address   register            bits    field             access   reset
 ``OUTSTANDING``
    Credits reserved and not yet returned, 0 to 255.
 
+``LIST_DEPTH``
+   The number of records owed. It rises by one at each edge at which the WR
+   stage writes a slot that it finds clean, which is the write that pushes
+   the slot onto the list or takes the empty-list fast path. It falls by one
+   at each edge at which ``rec_valid`` is high. Both on one edge leave it
+   unchanged. Every ``clk`` reset clears it, on the same edge as the other
+   registers, and a ``clk_reg`` reset alone leaves it. A write to ``STATUS``
+   changes only ``RESET_SEEN``, and a write to a counter leaves
+   ``LIST_DEPTH`` alone.
+
+   Records are owed for the slots on the list (at most 1,024), for the
+   entries of the read-ahead window (at most four) and for the record in the
+   ``rec_*`` flops, which counts until the edge at which ``rec_valid`` is
+   high. A slot read into the window has its flag cleared, so it can be
+   written and pushed again before its record leaves, and it then counts
+   twice. The field therefore never exceeds 1,024 + 4 + 1 = 1,029, which its
+   11 bits hold, and it never wraps.
+
 Counters
    Each counter adds one on each edge at which its event occurs, wraps
    modulo 2^32, and can be written with any value. ``UPD_ACCEPTED`` counts
@@ -220,9 +243,19 @@ Counters
    = 0. ``INDEX_ERRORS`` counts accepted updates with an index at or above
    ``SLOTS``.
 
-When no counter has been written since the last ``clk`` reset and the block
-is idle with ``LIST_EMPTY`` = 1, ``REC_SENT`` = ``UPD_ACCEPTED`` −
-``UPD_CONFLATED`` − ``INDEX_ERRORS``.
+When no counter has been written since the last ``clk`` reset and every
+accepted update has been written or dropped,
+
+   ``LIST_DEPTH`` = ``UPD_ACCEPTED`` − ``UPD_CONFLATED`` − ``INDEX_ERRORS`` −
+   ``REC_SENT``.
+
+Once updates stop with ``EMIT_EN`` = 1 and credit returned, the block drains
+and both sides are 0. ``LIST_EMPTY`` is then 1 and ``REC_SENT`` =
+``UPD_ACCEPTED`` − ``UPD_CONFLATED`` − ``INDEX_ERRORS``, which holds in
+release 1.1 as well. With ``EMIT_EN`` = 0 after updates, ``LIST_DEPTH`` is
+the backlog. While traffic runs, the counters can only be read at different
+edges, and their difference is not the backlog at any one edge, whereas a
+single ``STATUS`` read gives it.
 
 Resets and the initialization sweep
 -----------------------------------
@@ -314,6 +347,15 @@ Where requests meet
      - The written value is kept and that count is lost.
    * - A register read in the cycle its counter counts
      - The order is free. The read returns the value before the edge.
+   * - A ``STATUS`` read on an edge at which ``LIST_DEPTH`` changes
+     - The read data is loaded on that edge from the value before it, so
+       the read returns ``LIST_DEPTH`` before the change.
+   * - A clean slot write and a record sent on one edge
+     - ``LIST_DEPTH`` is unchanged.
+   * - A write to a counter or to ``STATUS`` while records are owed
+     - ``LIST_DEPTH`` is not changed and goes on counting. A written counter
+       breaks the idle relation under Registers until the next ``clk``
+       reset.
    * - A register write and a decision that reads it (for example ``LIMIT``
        and a pop) on one edge
      - The decision uses the value before the edge. From the host, the write

@@ -262,7 +262,8 @@ address  register             contents
 0x0000   ``CONTROL``          ``UPD_EN``, ``EMIT_EN``
 0x0004   ``CREDIT_LIMIT``     ``LIMIT``
 0x0008   ``STATUS``           ``INIT_DONE``, ``LIST_EMPTY``,
-                              ``RESET_SEEN``, ``OUTSTANDING``
+                              ``RESET_SEEN``, ``OUTSTANDING``,
+                              ``LIST_DEPTH`` (release 1.2)
 0x0010   ``UPD_ACCEPTED``     32-bit counter
 0x0014   ``UPD_CONFLATED``    32-bit counter
 0x0018   ``REC_SENT``         32-bit counter
@@ -727,6 +728,164 @@ lead (run L1) left 2,553 hold cells at global route in the base against
 the inputs to the paths that the registers launch. The ``crd_*`` and output
 port registers stay at the mean.
 
+Release 1.2: functional ECO ``list_depth``
+------------------------------------------
+
+Release 1.2 adds ``LIST_DEPTH``, the number of records owed, to ``STATUS``
+bits 26:16 of both revisions as a functional ECO on their signed-off 1.1
+layouts. The field is specified in the Tern-CFL interface, Registers. The 1.1
+RTL, constraints, flow scripts and block settings stay as they are, so
+``make`` rebuilds the 1.1 layouts with the sums of the 1.1 release notes.
+
+Depth counter
+~~~~~~~~~~~~~
+
+``u_regs.depth`` is an 11-bit up/down counter of ungated scan flops in the
+``clk`` domain. It is reset synchronously by the ``clk`` domain's reset, like
+the other counters, and read through the ``STATUS`` read select into the
+read-data hold registers. It counts up on ``write_valid & !conflated``, which
+synthesis reduces to the WR stage's valid register and the list's flag
+register (``u_merge.wr_valid`` and ``u_list.flag``), and down on the
+``rec_valid`` register. A bit toggles when every bit below it is 1 on the
+way up, or 0 on the way down, so no adder chain sets the counter's timing.
+Written as ``depth + up − down``, the counter synthesized to a ripple of nine
+full adders that missed setup by 200 ps in the layout. Nothing on the update
+pipeline, the one-cycle merge loop, the list or the emit changes.
+
+Patched copy and cones
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change is ``eco/list_depth.patch``, which holds the RTL, the reference
+model and the testbench. ``make`` applies it to a copy of the sources under
+``build/tern_cfl_list_depth/src`` and writes the copy's ``design.json``
+(``scripts/patched_design.py``). The copy is synthesized with the project's
+synthesis script into ``build/tern_cfl_list_depth/synth/1_synth.v``, which
+serves both revisions.
+
+``scripts/eco_cones.py`` follows the D pin of every changed register back
+through the resynthesized netlist to registers and ports that the layout
+already has. The changed registers are the eleven ``u_regs.depth`` flops,
+which are new, and ``u_regs.read_hold[26:16]``, whose next state changes.
+The script fails if a register of the new netlist is neither in the layout
+nor listed, or if a register of the layout is missing from the new netlist.
+Every cell met on the way is new, and every net read from a register or a
+port is taken from the layout's register or port of the same name, since
+registers keep their synthesis names. The cones therefore end at 1.1
+registers. The increment's leaves are ``u_merge.wr_valid`` and
+``u_list.flag``, whose AND is exactly a push or a fast-path write, so no
+second 1,024-to-1 select of the dirty flags and no second credit compare is
+built (review finding P5).
+
+The cone of a read-data hold bit is that bit's whole read select, counter
+bits included. The new select therefore replaces the old one for bits 26:16,
+and the 31 gates of the old one, which then drive nothing, are removed.
+
+============================  ==========  ==========
+new cells                     estimate    base trial
+============================  ==========  ==========
+scan flops of the counter     11          11
+counter gates                 40 to 60    62
+select gates, bits 26:16      11          64
+total                         60 to 100   137
+============================  ==========  ==========
+
+ECO stage
+~~~~~~~~~
+
+The stage (``flow/lib/eco_logic.tcl``, with the settings in
+``flow/tern_cfl/list_depth.tcl``) reads a revision's signed-off 1.1 layout
+(``7_eco``) and writes ``8_eco``. Both revisions take the same cones and
+settings.
+
+1. The new cells are created and connected as the cones give them.
+2. The new flops are stitched in name order into chain 7, in front of
+   ``u_merge.select_write``, whose link comes from ``u_merge.select_held``.
+   Both are ungated ``clk`` flops within 5 um of where the counter is placed
+   in the base layout. The same flop is named for both revisions, so the two
+   keep one chain order (review finding P8).
+3. Gates that drive nothing are removed, and in turn the cells that then
+   drive nothing, hold cells included.
+4. Each new flop is aimed at the mean of the registers and ports that feed
+   its next state, and every other new cell at the mean of the pins that it
+   connects to.
+5. Each new flop takes the clock net and scan enable of the ungated ``clk``
+   flop nearest to its aim, which is a leaf of the tree already balanced with
+   its neighbours. In the base all eleven take the leaf of
+   ``u_merge.select_stored``.
+6. Fill and decap within 3 um and one row of an aim give way, and every other
+   cell is ``LOCKED`` while the new cells are legalized. Each fill or decap
+   cell that no new cell took goes back under its own name.
+7. The changed nets lose their wires and are routed again incrementally, and
+   the layout is extracted as sign-off extracts it.
+8. Every endpoint of every mode and corner is held to 7 ps of hold and 0 ps
+   of setup, which is the 6 ps left for the chip plus 1 ps, as in the 1.1 ECO
+   stage. A hold endpoint short of it gets an ``HB4xp67`` delay cell and a
+   setup endpoint the best size of each cell on its worst path, for up to
+   three rounds. The stage fails if any endpoint is still short (review
+   finding P6).
+9. Fill goes back, and the stage fails on any routing or antenna fault.
+
+Every start cell that the stage removes is written with its reason to
+``reports/eco_logic.removed.tsv``.
+
+Trial on the base layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial ECO on the base layout needed no repair. Timing is the stage's own,
+on its extraction.
+
+=============================  =========  =========  ========
+figure                         start      ECO        target
+=============================  =========  =========  ========
+setup WNS at SS                +55.1 ps   +54.3 ps   ≥ 0 ps
+hold WNS at FF                 +7.9 ps    +7.9 ps    ≥ 7 ps
+hold WNS at SS                 +24.5 ps   +23.3 ps   ≥ 7 ps
+``clk`` insertion, largest                301.2 ps   ≤ 350 ps
+=============================  =========  =========  ========
+
+The stage removed 174 start cells: the 31 gates of the old select and 143
+fill and decap cells. Sign-off's ``frozen`` check counted 137 cells added,
+31 removed, none resized or moved, and 287 nets rerouted. The stage marks 242
+nets as changed, so the router moved about 45 neighbours (review finding
+P7). Holding the untouched nets as special wires, which would keep the rest
+of the routing, was not needed at this size and was not tried.
+
+Sign-off
+~~~~~~~~
+
+``signoff/tern_cfl_list_depth.toml`` and
+``signoff/tern_cfl_revb_list_depth.toml`` include their revision's locked
+limits, so every 1.1 target applies to the ECO layouts. The design is the
+patched copy. The ``[frozen]`` table starts at that revision's 1.1 ``7_eco``
+DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``placement``. It does not keep ``netlist``, ``logic`` or ``clock_tree``,
+which change by design (new gates and new clock sinks). The project's own
+clock check (insertion delay and macro lead), the scan shift simulation and
+the comparison of both revisions' chain files stand for them.
+
+In the base, ``files.synth`` is the resynthesized patched netlist. In
+Revision B it is the base ECO layout's netlist, so sign-off's ``equiv``
+proves Revision B equal to the base ECO layout.
+
+``make ECO=list_depth eco-frozen`` lists the removed start cells other than
+fill and decap under ``[frozen] except``, in
+``signoff/tern_cfl_list_depth_frozen.toml``, and with ``REVISION=revb`` in
+``signoff/tern_cfl_revb_list_depth_frozen.toml``. The ``frozen`` check counts
+no fill or decap and fails on an except name that matches no change, so fill
+and decap are left out (review finding P4).
+
+The ECO's own targets are goals in both configurations.
+
+===================  =======  ==============================================  ==========
+figure               goal     derivation                                      base trial
+===================  =======  ==============================================  ==========
+``cells_added``      ≤ 200    twice the estimate of 100 cells, with the       137
+                              repair's hold cells on top (none in the trial)
+``cells_moved``      0        every start cell stays where it is              0
+``nets_rerouted``    ≤ 332    242 changed nets plus twice the 45 neighbours   287
+                              moved in the trial
+===================  =======  ==============================================  ==========
+
 Protocol models
 ---------------
 
@@ -885,3 +1044,5 @@ The RTL was frozen at commit ``95b25e0``, after the whole sign-off run had
 passed the testbench, coverage (100% of lines and branches), mutants,
 equivalence and crossings on it. From then on an RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
+Release 1.2 keeps that RTL and carries its change as a patch (Release 1.2:
+functional ECO ``list_depth``).
