@@ -456,3 +456,138 @@ change against the budgets and at mode changes.
      - Run L1: a 19.6 ps lead gave 2,553 hold cells against 2,307, with 382
        more into the issue registers, and 10 ps less setup. Port skew at
        sign-off 7.3 ps (base) and 6.0 ps (Revision B) in runs S10 and B5.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again from the repository, with one ``make release``
+from a clean checkout as its only run. It closes I7, I8, I10 and I11, and
+four findings came back. I12, I13 and I14 need the flow changed. Release 1.2
+is an ECO that keeps the 1.1 flow byte for byte, so they wait for the next
+re-layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I12
+     - The clock script's branch for the update capture registers tries every
+       tap at every build and keeps the tree, since the lead is 0. About 100
+       lines of the clock-tree stage build and destroy a buffer and print one
+       line, so a reader takes a branch for built, and the flow carries code
+       with no effect.
+     - low
+     - At the next re-layout the trial is dropped from the flow, and the
+       derivation stays in the specification (Hold repair) and its measuring
+       script.
+     - Open until the next re-layout.
+   * - I13
+     - The functional hold class grew to 1,394 cells in the base, 1,171 of
+       them on the merge stages' 512-bit registers (``rd_payload``,
+       ``mg_payload``, ``wr_data``) across two clock gates, one delay cell per
+       bit. About 1,200 cells, with their area and leakage, are spent on the
+       skew between the gated branches of consecutive stages, and the cause
+       was not traced.
+     - medium
+     - At the next re-layout the launch and capture arrivals of those stages
+       are traced, and their gates balanced or shared.
+     - Open until the next re-layout.
+   * - I14
+     - About 44 buffers come from a hold repair inside the router's setup
+       repair, outside the delay-cell rule and the measured margins.
+     - low
+     - At the next re-layout that repair takes the same cell and margin as
+       the other hold repairs.
+     - Open until the next re-layout.
+   * - I15
+     - ``scripts/hold_buffers.tcl`` has 871 lines, the largest script of the
+       project, for a count by class.
+     - low
+     - Cut to the count and its classes.
+     - Open until the script's next change.
+
+Review of the ``list_depth`` ECO plan
+-------------------------------------
+
+The plan's section on release 1.2 was given, with the requirements and the
+rest of the plan, to a reviewer who had no part in it, to hunt faults of the
+ECO in ordinary operation, at limits and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P4
+     - ``[frozen]`` ``placement`` counts every removed start cell. The ECO
+       removes the dead gates of the old bits 26:16 select, hold cells on
+       their nets, and decap as well as fill, while the plan excepted fill
+       alone, so both ECO configurations would fail ``frozen``.
+     - high
+     - The stage writes out every start cell that it removes, with its
+       reason, and each one that is not fill or decap is listed under
+       ``except`` by ``make ECO=list_depth eco-frozen``. Fill and decap stay
+       out, because ``frozen`` counts neither and fails on an except name
+       that matches no change.
+     - ``frozen`` in both ECO sign-offs. The stage's
+       ``reports/eco_logic.removed.tsv`` (174 cells in the base trial, 31
+       of them listed) and the generated except files. A planted fault.
+   * - P5
+     - Copying the counter's fan-in cone back to registers rebuilds the push
+       decision: a second 1,024-to-1 select of the dirty flags and a second
+       credit compare, several hundred gates on every dirty flop, the WR
+       index and the credit registers. Cells added and nets rerouted then
+       miss their goals several times over.
+     - high
+     - The counter counts up on a clean write, which synthesis reduces to
+       ``u_merge.wr_valid`` and ``u_list.flag``. The cones end at the 1.1
+       registers of the same names, so no push logic is copied. The estimate
+       of 60 to 100 cells is in the plan.
+     - The cone script, which fails on a register that only one netlist has.
+       ``equiv`` and ``rtl`` in sign-off. Goal ``cells_added`` at most 200
+       (137 in the base trial).
+   * - P6
+     - The new clock pins load an existing tree net, so its sinks arrive
+       later and lose hold, and new loads on the push and ``rec_valid`` nets
+       slow existing paths. A repair of the new paths alone leaves endpoints
+       under the 6 ps that the integration notes promise.
+     - medium
+     - Each new flop joins the leaf of the nearest ungated ``clk`` flop. The
+       stage holds every endpoint of every mode and corner to 7 ps of hold
+       and 0 ps of setup, and fails if any is still short.
+     - The stage's repair over every endpoint (none short in the base trial).
+       Sign-off hold at SS and FF. The own clock check (insertion at most
+       350 ps, macro lead). At least 6 ps of hold at every endpoint of both
+       ECO layouts. A planted fault.
+   * - P7
+     - The router moves neighbouring nets and clock wires whatever their
+       wire type, so a bound on nets rerouted taken from the changed nets
+       alone fails.
+     - medium
+     - The bound counts the neighbours that the router moved in a trial
+       ECO: 242 changed nets plus twice 45 neighbours, 332. Holding the
+       untouched nets as special wires was not needed at this size and was
+       not tried.
+     - Goal ``nets_rerouted`` at most 332 (287 in the base trial). A planted
+       fault.
+   * - P8
+     - Choosing the scan link near the new flops in each revision can pick
+       different links, since Revision B was placed again. The two netlists
+       then differ in their chains, one pattern set no longer serves both,
+       and no check sees it.
+     - medium
+     - One link, in front of ``u_merge.select_write``, is named in the
+       settings for both revisions. Revision B's ``files.synth`` is the base
+       ECO layout's netlist.
+     - ``equiv`` of Revision B against the base ECO netlist. An own check
+       that compares both revisions' chain files. A planted fault.
