@@ -1,6 +1,7 @@
 # The feed points of the grid are generated from the final DEF, see
 # flow/lib/power_sources.py.
 include = ["signoff/tern_cfl.limits.toml", "signoff/tern_cfl_common.toml", "signoff/tern_cfl_power.toml", "signoff/tern_cfl_faults.toml"]
+design = "design.json"
 
 # The layout is the ECO stage's output. Sign-off of the layout ahead of the
 # stage, which the stage's change list comes from, takes -D layout=6_final.

@@ -1,6 +1,5 @@
-# Settings that both revisions share. Each revision's configuration adds its
-# limits, files and grid feed points.
-design = "design.json"
+# Settings that both revisions share, with and without an ECO. Each
+# configuration adds its design, limits, files and grid feed points.
 
 [[mode]]
 name = "func"

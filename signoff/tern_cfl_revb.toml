@@ -2,6 +2,7 @@
 # 24.30 um shorter. The feed points of the grid are generated from its final
 # DEF, see flow/lib/power_sources.py.
 include = ["signoff/tern_cfl_revb.limits.toml", "signoff/tern_cfl_common.toml", "signoff/tern_cfl_revb_power.toml", "signoff/tern_cfl_faults.toml"]
+design = "design.json"
 
 # The layout is the ECO stage's output. Sign-off of the layout ahead of the
 # stage, which the stage's change list comes from, takes -D layout=6_final.
