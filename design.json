@@ -33,6 +33,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=backlog",
       "+test=latency",
       "+test=bursts",
       "+test=bank_conflicts",

@@ -68,13 +68,13 @@ and is updated as the tests land.
        its bank is free. A cycle model gives 0.796 update and 0.772 record per
        cycle.
      - Run ``test=workload``: 0.796 update and 0.796 record per cycle, goal
-       ``bench_updates_per_cycle``. Run ``test=bank_conflicts``: a list
-       drains at one record per edge, a single emit read waits at most 7
-       edges under a same-bank stream, and a write between pop and read
-       gives no second record. No fault is planted, because every run still
-       passes with the read-ahead taken out. The fast path of R2 keeps the
-       list empty under the workload, and no run bounds the record rate while
-       slots stand in the list.
+       ``bench_updates_per_cycle``. Run ``test=backlog``: 0.742 record per
+       cycle with the list standing under full credit, against a bound of
+       0.70. Run ``test=bank_conflicts``: a list drains at one record per
+       edge, a single emit read waits at most 7 edges under a same-bank
+       stream, and a write between pop and read gives no second record.
+       Planted fault ``tests/faults/r4_no_window.patch`` (the head alone is
+       read) fails run ``test=backlog`` at 0.576 record per cycle.
    * - R5
      - During a counter read ``rst_n`` falls while the acknowledge crosses and
        clears the read-data hold, so ``reg_ack`` rises with ``reg_rdata`` = 0
@@ -370,10 +370,10 @@ came back, and release 1.1 answers the first four.
        taken out, which leaves 0.565 record per cycle and about 300 slots
        waiting in the list under full credit.
      - medium
-     - A workload run that bounds the record rate under full credit, to be
-       added when the testbench is next opened. It is held at release 1.0
-       for 1.1.
-     - Open.
+     - A run that bounds the record rate under full credit while slots
+       stand in the list, the twelfth run of the testbench.
+     - Run ``test=backlog`` (0.742 record per cycle, bound 0.70). Planted
+       fault ``tests/faults/r4_no_window.patch`` fails it at 0.576.
    * - I10
      - The hold-buffer count did not finish on the signed-off layouts: it
        stopped on Revision B's "41 removed" buffers, and the base's shift

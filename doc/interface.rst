@@ -342,29 +342,36 @@ Where requests meet
 Throughput and latency
 ----------------------
 
-The testbench measures both guarantees and prints them as figures.
+The testbench measures these guarantees and prints them as figures.
 
-================================  ======  ==========================================
-figure                            goal    measured as
-================================  ======  ==========================================
-``FIGURE updates_per_cycle``      ≥ 0.75  Run ``test=workload``. Updates accepted per
-                                          ``clk`` cycle with ``upd_valid`` always
-                                          high, indices uniform over all slots,
-                                          ``LIMIT`` = 255 and every credit returned
-                                          promptly, counted after the list has
-                                          reached its steady length.
-``FIGURE emit_latency_cycles``    ≤ 10    Run ``test=latency``. The largest number
-                                          of cycles from the edge that accepts an
-                                          update to a clean slot to the edge that
-                                          raises ``rec_valid`` for its record. The
-                                          update is accepted while the list and
-                                          window are empty, ``EMIT_EN`` = 1 and
-                                          ``LIMIT`` − ``OUTSTANDING`` is greater
-                                          than the number of updates in flight
-                                          ahead of it. Updates in flight may be
-                                          ahead of it, in its bank or others, and
-                                          updates to its bank may follow it.
-================================  ======  ==========================================
+======================================  ======  ==========================================
+figure                                  goal    measured as
+======================================  ======  ==========================================
+``FIGURE updates_per_cycle``            ≥ 0.75  Run ``test=workload``. Updates accepted per
+                                                ``clk`` cycle with ``upd_valid`` always
+                                                high, indices uniform over all slots,
+                                                ``LIMIT`` = 255 and every credit returned
+                                                promptly, counted after the list has
+                                                reached its steady length.
+``FIGURE backlog_records_per_cycle``    ≥ 0.70  Run ``test=backlog``. Records sent per
+                                                ``clk`` cycle under the same kind of
+                                                stream, ``LIMIT`` = 255 and every credit
+                                                returned on the edge of its record, over
+                                                2,048 edges that start with all 1,024
+                                                slots dirty and in which the list never
+                                                runs empty.
+``FIGURE emit_latency_cycles``          ≤ 10    Run ``test=latency``. The largest number
+                                                of cycles from the edge that accepts an
+                                                update to a clean slot to the edge that
+                                                raises ``rec_valid`` for its record. The
+                                                update is accepted while the list and
+                                                window are empty, ``EMIT_EN`` = 1 and
+                                                ``LIMIT`` − ``OUTSTANDING`` is greater
+                                                than the number of updates in flight
+                                                ahead of it. Updates in flight may be
+                                                ahead of it, in its bank or others, and
+                                                updates to its bank may follow it.
+======================================  ======  ==========================================
 
 The design gives 6 cycles with nothing in flight and at most 9 with updates to
 the same bank ahead, whatever traffic follows. The worst case and the

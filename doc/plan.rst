@@ -335,19 +335,39 @@ of the testbench measures the RTL over the same kind of traffic, and the
 project's reference model, which follows the rules as specified, gives 0.797
 update and 0.797 record per cycle.
 
-===============================  ==========  ==========
-case (per cycle)                 updates     records
-===============================  ==========  ==========
-four-entry read-ahead window     0.796       0.772
-emit from the list head only     0.785       0.565
-workload run (measured)          0.796       0.796
-===============================  ==========  ==========
+=====================================  ==========  ==========
+case (per cycle)                       updates     records
+=====================================  ==========  ==========
+four-entry read-ahead window           0.796       0.772
+emit from the list head only           0.785       0.565
+workload run (measured)                0.796       0.796
+backlog run (measured)                 0.763       0.742
+backlog run without the window         0.781       0.576
+=====================================  ==========  ==========
 
 Without the window the emit stalls behind the head's bank, and about 300
-slots stand in the list under full credit (review finding R4). At ``SLOTS`` =
-768 three banks give r = 1 − r/3, so r = 0.75 before any emit read, which
-misses the goal of 0.75 once emits take banks. ``SLOTS`` therefore stays at
-1,024 unless a bank write buffer is added and reviewed (R3).
+slots stand in the list under full credit (review finding R4). The workload
+run cannot show this, because its list stays short and its record rate
+follows the update rate. The backlog run measures the emit itself. It makes
+all 1,024 slots dirty with ``EMIT_EN`` = 0, then sets ``EMIT_EN`` = 1 with
+``LIMIT`` = 255 and every credit returned on the edge of its record, under a
+saturated uniform stream. Records are counted over 2,048 edges in which more
+than 16 slots are owed at every edge, which is more than the update pipeline,
+the window and the record register hold, so the list is never empty. With
+the window at least 228 slots are owed throughout, over eight seeds.
+
+Over eight seeds of the stream the RTL gives 0.720 to 0.750 record per cycle
+(mean 0.736, standard deviation 0.010), and without the window 0.540 to 0.593
+(mean 0.565). The window was taken out by popping only when no entry waits
+for its read, so the head alone is read. The run fails below 0.70 record per
+cycle. That bound is 3.6 standard deviations under the mean with the window
+and 0.135 over the rate without it. The RTL is about 0.03 under the cycle
+model with the window, and the cause of that difference was not traced.
+
+At ``SLOTS`` = 768 three banks give r = 1 − r/3, so r = 0.75 before any
+emit read, which misses the goal of 0.75 once emits take banks. ``SLOTS``
+therefore stays at 1,024 unless a bank write buffer is added and reviewed
+(R3).
 
 Latency
 -------

@@ -17,6 +17,11 @@ fails = "bench:run/test=latency"
 patch = "tests/faults/r3_three_banks.patch"
 fails = "bench:run/test=workload"
 
+# R4, read-ahead window
+[[fault]]
+patch = "tests/faults/r4_no_window.patch"
+fails = "bench:run/test=backlog"
+
 # R5, handshake reset
 [[fault]]
 patch = "tests/faults/r5_handshake_reset.patch"
