@@ -35,7 +35,7 @@ export TMPDIR := /tmp
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
+.PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff-ci-eco signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -374,8 +374,14 @@ signoff-ci:
 check-floorplan-revb:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
+# the patched copy of the list_depth ECO: its design and bench
+signoff-ci-eco:
+	$(MAKE) --no-print-directory ECO=list_depth eco-source
+	python3 -m pytest -q build/$(BLOCK)_list_depth/src/tests/test_model.py
+	signoff run signoff/$(BLOCK)_list_depth.toml --only design,bench --out build/signoff_ci_eco
+
 # Every step runs, and the last line counts them.
-CI_STEPS := test signoff-ci place equiv early check-floorplan check-floorplan-revb
+CI_STEPS := test signoff-ci signoff-ci-eco place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -405,19 +411,27 @@ signoff: gds $(SIGNOFF_INPUTS) $(BUILD_DIR)/$(LAYOUT).v views
 # The ECO stage and sign-off on its output, which is what make signoff runs.
 eco-signoff: signoff
 
-# Both revisions, one after the other, with every view and record. Revision
-# B runs whatever the base revision's verdict, and the target fails if
-# either does.
+# Both revisions of release 1.1 and then their list_depth ECO layouts of
+# release 1.2, one after the other, with every view and record. Each runs
+# whatever the verdict of those before it, and the target fails if any
+# does.
+RELEASE_ECOS := list_depth
+
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
+	for eco in $(RELEASE_ECOS); do \
+	  $(MAKE) --no-print-directory ECO=$$eco signoff || status=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco REVISION=revb signoff || status=1; \
+	done; \
 	exit $$status
 
 # The release: both revisions built from committed files and signed off
 # with the release bars, then the sums of what is handed over but not
 # committed. It is run from a clean checkout with build/ empty.
 RELEASE_SUMS := build/release.sha256
-RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/$(LAYOUT).,odb def gds v spef))
+RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef)) \
+  $(foreach eco,$(RELEASE_ECOS),$(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)_$(eco)/8_eco.,odb def gds v spef)))
 
 release:
 	status=0; $(MAKE) --no-print-directory signoff-all SIGNOFF_ARGS=--release || status=1; \
