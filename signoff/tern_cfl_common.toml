@@ -106,3 +106,9 @@ reason = "register addresses are word aligned and the two low address bits are i
 what = "unread_input"
 names = ["upd_data[96]", "upd_data[97]", "upd_data[98]", "upd_data[99]", "upd_data[100]", "upd_data[101]", "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]", "upd_data[107]", "upd_data[108]", "upd_data[109]", "upd_data[110]", "upd_data[111]"]
 reason = "bits 15:0 of word 3 of an update are ignored, because every merge sets the count itself"
+
+# records a cycle under full credit with slots standing in the list, which
+# the plan derives from its cycle model
+[[goal]]
+figure = "bench_backlog_records_per_cycle"
+min = 0.70

@@ -45,12 +45,9 @@ build = "make ECO=list_depth ECO_START_READY=1 THREADS=4 eco-logic"
 command = "make ECO=list_depth check-clock || { grep '^FAIL' build/tern_cfl_list_depth/own_checks/clock.log; exit 1; }"
 says = "insertion"
 needs = ["build/tern_cfl/7_eco.odb", "build/tern_cfl/7_eco.spef", "build/tern_cfl/7_eco.v",
-         "build/tern_cfl_list_depth/synth/1_synth.v"]
+         "build/tern_cfl_list_depth/synth/1_synth.v", "build/tern_cfl_list_depth/8_eco.def",
+         "build/tern_cfl_list_depth/8_eco.spef"]
 
-# P7, neighbours of the new cells routed again
-[[fault]]
-patch = "tests/faults/p7_neighbours_rerouted.patch"
-build = "make ECO=list_depth ECO_START_READY=1 THREADS=4 eco-logic"
-fails = "goals"
-needs = ["build/tern_cfl/7_eco.odb", "build/tern_cfl/7_eco.spef", "build/tern_cfl/7_eco.v",
-         "build/tern_cfl_list_depth/synth/1_synth.v"]
+# P7, neighbours of the new cells routed again, has no planted fault: the
+# sign-off command takes no fault on a goal. tests/faults/p7_neighbours_rerouted.patch
+# was run by hand against the goal on nets rerouted (run record E2).

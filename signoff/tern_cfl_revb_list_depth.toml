@@ -27,3 +27,34 @@ built = "build/tern_cfl_revb_list_depth/views/*.lib"
 [[rebuilt]]
 committed = "handoff/tern_cfl_revb_list_depth/*.sdc"
 built = "build/tern_cfl_revb_list_depth/views/*.sdc"
+
+# planted faults of the ECO plan's review
+# The stage is run again in the copy from the start layouts that it needs,
+# which the copy takes as they stand.
+
+# P4, a removed gate left out of the frozen table
+[[fault]]
+patch = "tests/faults/p4_removed_gate_unlisted.patch"
+fails = "frozen:placement"
+
+# P6, the new flops on a far clock leaf
+[[fault]]
+name = "p6_far_clock_leaf_revb"
+patch = "tests/faults/p6_far_clock_leaf.patch"
+build = "make ECO=list_depth REVISION=revb ECO_START_READY=1 THREADS=4 eco-logic"
+command = "make ECO=list_depth REVISION=revb check-clock || { grep '^FAIL' build/tern_cfl_revb_list_depth/own_checks/clock.log; exit 1; }"
+says = "insertion"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.v",
+         "build/tern_cfl_list_depth/synth/1_synth.v", "build/tern_cfl_revb_list_depth/8_eco.def",
+         "build/tern_cfl_revb_list_depth/8_eco.spef"]
+
+# P8, Revision B stitched at another link than the base
+[[fault]]
+name = "p8_revb_other_link"
+patch = "tests/faults/p8_revb_other_link.patch"
+build = "make ECO=list_depth REVISION=revb ECO_START_READY=1 THREADS=4 eco-logic build/tern_cfl_revb_list_depth/8_eco.v"
+command = "make ECO=list_depth REVISION=revb check-chains || { grep '^scan_order' build/tern_cfl_revb_list_depth/own_checks/chains.log; exit 1; }"
+says = "differ from"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.v",
+         "build/tern_cfl_list_depth/synth/1_synth.v", "build/tern_cfl_list_depth/8_eco.v",
+         "build/tern_cfl_revb_list_depth/8_eco.v"]
