@@ -43,11 +43,11 @@ name = "p6_far_clock_leaf"
 patch = "tests/faults/p6_far_clock_leaf.patch"
 build = "make ECO=list_depth ECO_START_READY=1 THREADS=4 eco-logic"
 command = "make ECO=list_depth check-clock || { grep '^FAIL' build/tern_cfl_list_depth/own_checks/clock.log; exit 1; }"
-says = "insertion"
+says = "insertion delay"
 needs = ["build/tern_cfl/7_eco.odb", "build/tern_cfl/7_eco.spef", "build/tern_cfl/7_eco.v",
          "build/tern_cfl_list_depth/synth/1_synth.v", "build/tern_cfl_list_depth/8_eco.def",
          "build/tern_cfl_list_depth/8_eco.spef"]
 
 # P7, neighbours of the new cells routed again, has no planted fault: the
 # sign-off command takes no fault on a goal. tests/faults/p7_neighbours_rerouted.patch
-# was run by hand against the goal on nets rerouted (run record E2).
+# was run by hand against the goal on nets rerouted (run T2).

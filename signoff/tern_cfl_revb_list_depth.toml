@@ -37,16 +37,10 @@ built = "build/tern_cfl_revb_list_depth/views/*.sdc"
 patch = "tests/faults/p4_removed_gate_unlisted.patch"
 fails = "frozen:placement"
 
-# P6, the new flops on a far clock leaf
-[[fault]]
-name = "p6_far_clock_leaf_revb"
-patch = "tests/faults/p6_far_clock_leaf.patch"
-build = "make ECO=list_depth REVISION=revb ECO_START_READY=1 THREADS=4 eco-logic"
-command = "make ECO=list_depth REVISION=revb check-clock || { grep '^FAIL' build/tern_cfl_revb_list_depth/own_checks/clock.log; exit 1; }"
-says = "insertion"
-needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.v",
-         "build/tern_cfl_list_depth/synth/1_synth.v", "build/tern_cfl_revb_list_depth/8_eco.def",
-         "build/tern_cfl_revb_list_depth/8_eco.spef"]
+# P6's fault is planted in the base alone. In Revision B the ungated clk
+# flop farthest from the counter is 131 um away, and the new flops on its
+# leaf reach 339.6 ps of insertion, under the 350 ps that the clock check
+# holds.
 
 # P8, Revision B stitched at another link than the base
 [[fault]]
