@@ -7,6 +7,12 @@ These notes give what the chip needs to place, power, clock and test a copy.
 The ports and registers are described in the Tern-CFL interface, and the
 design and its derivations in the Tern-CFL specification.
 
+Release 1.2 delivers the ``list_depth`` layouts of both revisions, which
+add the read-only field ``LIST_DEPTH`` (``STATUS`` bits 26:16, the number of
+records owed) as an ECO on the 1.1 layouts. The outlines, pins, ports, port
+budgets, power grid and macro places are those of release 1.1, and only the
+register map, the hand-off views and scan chain 7 differ.
+
 Outline and pins
 ----------------
 
@@ -89,7 +95,11 @@ Scan
 
 The block has eight scan chains of 1,031 or 1,032 flops, from
 ``scan_in[i]`` to ``scan_out[i]``, stitched after placement through whole
-clock-gate groups in order of location.
+clock-gate groups in order of location. In the ``list_depth`` layouts of
+release 1.2 the eleven flops of ``u_regs.depth`` lie in chain 7, in front of
+``u_merge.select_write``, so chain 7 has 1,042 flops in both revisions, and
+the tester reads the chain file of the ECO stage,
+``reports/eco_logic.scan_chains.tsv`` of the base ECO build.
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 10 ns. The scan flops (``SDFH``) have only an inverting output, so a chain
 inverts its data once per flop. The length and parity of every chain are
@@ -114,7 +124,10 @@ Hand-off views
 Each revision is delivered with the same set of views. The abstract, the
 timing models and the constraints are committed in ``handoff/tern_cfl`` and
 ``handoff/tern_cfl_revb``, and sign-off holds them equal to the views that
-a build makes. The layout, netlist and parasitics are built, not committed:
+a build makes. Those of the release 1.2 ``list_depth`` layouts are in
+``handoff/tern_cfl_list_depth`` and ``handoff/tern_cfl_revb_list_depth``,
+and ``make ECO=list_depth views`` (with ``REVISION=revb`` for Revision B)
+writes all their views into the build folder of the same name. The layout, netlist and parasitics are built, not committed:
 ``make views`` writes all the views of the base outline into
 ``build/tern_cfl/views``, and ``make REVISION=revb views`` those of Revision B
 into ``build/tern_cfl_revb/views``. Both revisions have the same pins, pin

@@ -801,13 +801,18 @@ bits included. The new select therefore replaces the old one for bits 26:16,
 and the 31 gates of the old one, which then drive nothing, are removed.
 
 ============================  ==========  ==========
-new cells                     estimate    base trial
+new cells                     estimate    built
 ============================  ==========  ==========
 scan flops of the counter     11          11
 counter gates                 40 to 60    62
 select gates, bits 26:16      11          64
-total                         60 to 100   137
+scan enable buffer                        1
+total                         60 to 100   138
 ============================  ==========  ==========
+
+The select is larger than the estimate because synthesis builds the whole
+read select of each bit again, and the old one, which then drives nothing,
+is removed.
 
 ECO stage
 ~~~~~~~~~
@@ -828,43 +833,47 @@ settings.
 4. Each new flop is aimed at the mean of the registers and ports that feed
    its next state, and every other new cell at the mean of the pins that it
    connects to.
-5. Each new flop takes the clock net and scan enable of the ungated ``clk``
-   flop nearest to its aim, which is a leaf of the tree already balanced with
-   its neighbours. In the base all eleven take the leaf of
-   ``u_merge.select_stored``.
+5. Each new flop takes the clock net of the ungated ``clk`` flop nearest to
+   its aim whose leaf has taken fewer than three new flops, so that it joins
+   a leaf of the tree already balanced with its neighbours without slowing
+   that leaf much. The new flops' scan enable comes through a buffer of its
+   own from the scan enable of the flop nearest to their mean, because the
+   eleven flops on one scan enable leaf took its slew past the limit.
 6. Fill and decap within 3 um and one row of an aim give way, and every other
    cell is ``LOCKED`` while the new cells are legalized. Each fill or decap
    cell that no new cell took goes back under its own name.
 7. The changed nets lose their wires and are routed again incrementally, and
    the layout is extracted as sign-off extracts it.
-8. Every endpoint of every mode and corner is held to 7 ps of hold and 0 ps
-   of setup, which is the 6 ps left for the chip plus 1 ps, as in the 1.1 ECO
-   stage. A hold endpoint short of it gets an ``HB4xp67`` delay cell and a
-   setup endpoint the best size of each cell on its worst path, for up to
-   three rounds. The stage fails if any endpoint is still short (review
-   finding P6).
+8. Every endpoint of every mode and corner is held to the 6 ps of hold left
+   for the chip and to 0 ps of setup, on the stage's own extraction, which
+   read within 0.35 ps of sign-off's at the final stage. A hold endpoint
+   under its margin gets a ``BUFx2`` buffer in front of it, as in the 1.1 ECO
+   stage, and a setup endpoint the best size of each cell on its worst path,
+   for up to three rounds. The stage fails if any endpoint is still short
+   (review finding P6). Neither revision needed a repair.
 9. Fill goes back, and the stage fails on any routing or antenna fault.
 
 Every start cell that the stage removes is written with its reason to
 ``reports/eco_logic.removed.tsv``.
 
-Trial on the base layout
-~~~~~~~~~~~~~~~~~~~~~~~~
+Trial
+~~~~~
 
-The trial ECO on the base layout needed no repair. Timing is the stage's own,
-on its extraction.
+The trial ECO on the base layout (run T1) needed no repair. Timing is the
+stage's own, on its extraction, and the insertion delay is the own clock
+check's.
 
 =============================  =========  =========  ========
 figure                         start      ECO        target
 =============================  =========  =========  ========
 setup WNS at SS                +55.1 ps   +54.3 ps   ≥ 0 ps
-hold WNS at FF                 +7.9 ps    +7.9 ps    ≥ 7 ps
-hold WNS at SS                 +24.5 ps   +23.3 ps   ≥ 7 ps
-``clk`` insertion, largest                301.2 ps   ≤ 350 ps
+hold WNS at FF                 +7.9 ps    +7.8 ps    ≥ 6 ps
+hold WNS at SS                 +24.5 ps   +17.6 ps   ≥ 6 ps
+``clk`` insertion, largest     298.5 ps   313.2 ps   ≤ 350 ps
 =============================  =========  =========  ========
 
 The stage removed 174 start cells: the 31 gates of the old select and 143
-fill and decap cells. Sign-off's ``frozen`` check counted 137 cells added,
+fill and decap cells. Sign-off's ``frozen`` check counted 138 cells added,
 31 removed, none resized or moved, and 287 nets rerouted. The stage marks 242
 nets as changed, so the router moved about 45 neighbours (review finding
 P7). Holding the untouched nets as special wires, which would keep the rest
@@ -881,7 +890,9 @@ DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
 ``placement``. It does not keep ``netlist``, ``logic`` or ``clock_tree``,
 which change by design (new gates and new clock sinks). The project's own
 clock check (insertion delay and macro lead), the scan shift simulation and
-the comparison of both revisions' chain files stand for them.
+the chain order check stand for them. The chain order check traces every
+chain through the ECO layout's netlist and holds it to the stage's chain
+file, and in Revision B to the base ECO layout's chains as well.
 
 In the base, ``files.synth`` is the resynthesized patched netlist. In
 Revision B it is the base ECO layout's netlist, so sign-off's ``equiv``
@@ -899,7 +910,7 @@ The ECO's own targets are goals in both configurations.
 ===================  =======  ==============================================  ==========
 figure               goal     derivation                                      base trial
 ===================  =======  ==============================================  ==========
-``cells_added``      ≤ 200    twice the estimate of 100 cells, with the       137
+``cells_added``      ≤ 200    twice the estimate of 100 cells, with the       138
                               repair's hold cells on top (none in the trial)
 ``cells_moved``      0        every start cell stays where it is              0
 ``nets_rerouted``    ≤ 332    242 changed nets plus twice the 45 neighbours   287
