@@ -539,9 +539,10 @@ budgets.
        ``except`` by ``make ECO=list_depth eco-frozen``. Fill and decap stay
        out, because ``frozen`` counts neither and fails on an except name
        that matches no change.
-     - ``frozen`` in both ECO sign-offs. The stage's
-       ``reports/eco_logic.removed.tsv`` (174 cells in the base trial, 31
-       of them listed) and the generated except files. A planted fault.
+     - ``frozen`` in both ECO sign-offs (runs S11 and B6). The stage's
+       ``reports/eco_logic.removed.tsv`` (176 cells in the base, 31 of them
+       listed) and the generated except files. Planted fault
+       ``p4_removed_gate_unlisted``, caught by ``frozen`` in both.
    * - P5
      - Copying the counter's fan-in cone back to registers rebuilds the push
        decision: a second 1,024-to-1 select of the dirty flags and a second
@@ -555,20 +556,27 @@ budgets.
        of 60 to 100 cells is in the plan.
      - The cone script, which fails on a register that only one netlist has.
        ``equiv`` and ``rtl`` in sign-off. Goal ``cells_added`` at most 200
-       (137 in the base trial).
+       (138 in both revisions). No planted fault: bringing the push logic
+       back takes a change to the patch's RTL, and a patch of that patch was
+       not written.
    * - P6
      - The new clock pins load an existing tree net, so its sinks arrive
        later and lose hold, and new loads on the push and ``rec_valid`` nets
        slow existing paths. A repair of the new paths alone leaves endpoints
        under the 6 ps that the integration notes promise.
      - medium
-     - Each new flop joins the leaf of the nearest ungated ``clk`` flop. The
-       stage holds every endpoint of every mode and corner to 7 ps of hold
-       and 0 ps of setup, and fails if any is still short.
-     - The stage's repair over every endpoint (none short in the base trial).
-       Sign-off hold at SS and FF. The own clock check (insertion at most
-       350 ps, macro lead). At least 6 ps of hold at every endpoint of both
-       ECO layouts. A planted fault.
+     - Each new flop joins the leaf of the nearest ungated ``clk`` flop that
+       has taken fewer than three new flops, and the new flops' scan enable
+       has a buffer of its own. The stage holds every endpoint of every mode
+       and corner to 6 ps of hold and 0 ps of setup, and fails if any is
+       still short.
+     - The stage's repair over every endpoint (none short in either
+       revision). Sign-off hold at SS and FF. The own clock check (insertion
+       at most 350 ps, macro lead) and the own hold margin check (0 of
+       19,459 endpoints under 6 ps in runs S11 and B6). Planted fault
+       ``p6_far_clock_leaf`` in the base, caught by the clock check. In
+       Revision B no ungated leaf lies far enough from the counter to pass
+       350 ps, so it is not planted there.
    * - P7
      - The router moves neighbouring nets and clock wires whatever their
        wire type, so a bound on nets rerouted taken from the changed nets
@@ -578,8 +586,10 @@ budgets.
        ECO: 242 changed nets plus twice 45 neighbours, 332. Holding the
        untouched nets as special wires was not needed at this size and was
        not tried.
-     - Goal ``nets_rerouted`` at most 332 (287 in the base trial). A planted
-       fault.
+     - Goal ``nets_rerouted`` at most 332 (293 in the base, 306 in Revision
+       B). No planted fault, because the sign-off command takes no fault on a
+       goal. ``tests/faults/p7_neighbours_rerouted.patch``, run by hand,
+       rerouted 2,353 nets and failed the goal (run T2).
    * - P8
      - Choosing the scan link near the new flops in each revision can pick
        different links, since Revision B was placed again. The two netlists
@@ -589,5 +599,7 @@ budgets.
      - One link, in front of ``u_merge.select_write``, is named in the
        settings for both revisions. Revision B's ``files.synth`` is the base
        ECO layout's netlist.
-     - ``equiv`` of Revision B against the base ECO netlist. An own check
-       that compares both revisions' chain files. A planted fault.
+     - ``equiv`` of Revision B against the base ECO netlist. The own chain
+       order check, which traces both revisions' chains in their netlists
+       and compares them. Planted fault ``p8_revb_other_link`` in Revision
+       B, caught by that check.

@@ -9,7 +9,9 @@ this table. ``signoff.csv`` holds the main figures of the last whole
 sign-off run of each revision, written by the sign-off command. Runs whose
 names begin with B are of Revision B. Runs H2 and H3 count the hold cells of
 the layouts by class, and run M1 compares each hold repair with sign-off;
-they are not runs of the flow.
+they are not runs of the flow. Runs T1 and T2 are trials of the
+list_depth ECO stage, S11 and B6 the sign-off of its layouts, and W1 the
+bench's backlog run.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,48 @@ they are not runs of the flow.
      - 0
      - as S10 and B5
      - h3_hold_recovery.rst
+   * - W1
+     - bench, backlog run on the 1.1 RTL and with R4's fault
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - w1_backlog_run.rst
+   * - T1
+     - list_depth ECO stage on the base 1.1 layout, trials
+     - -166.6 (first), +54.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - not recorded
+     - t1_list_depth_trial.rst
+   * - T2
+     - T1 with P7's fault, ``frozen`` and ``goals`` by hand
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - t1_list_depth_trial.rst
+   * - S11
+     - release 1.2 base ECO, whole sign-off, PASS but for a fault's words
+     - +54.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,267 (cells)
+     - s11_b6_list_depth_signoff.rst
+   * - B6
+     - release 1.2 Revision B ECO, whole sign-off, PASS but for P6's fault
+     - +58.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,322 (cells)
+     - s11_b6_list_depth_signoff.rst
