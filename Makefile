@@ -414,15 +414,16 @@ eco-signoff: signoff
 # Both revisions of release 1.1 and then their list_depth ECO layouts of
 # release 1.2, one after the other, with every view and record. Each runs
 # whatever the verdict of those before it, and the target fails if any
-# does.
+# does. Each names its build folder, because this make exports the base
+# revision's.
 RELEASE_ECOS := list_depth
 
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
 	for eco in $(RELEASE_ECOS); do \
-	  $(MAKE) --no-print-directory ECO=$$eco signoff || status=1; \
-	  $(MAKE) --no-print-directory ECO=$$eco REVISION=revb signoff || status=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco BUILD_DIR=build/$(BLOCK)_$$eco signoff || status=1; \
+	  $(MAKE) --no-print-directory ECO=$$eco REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$$eco signoff || status=1; \
 	done; \
 	exit $$status
 
