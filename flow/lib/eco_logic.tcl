@@ -41,14 +41,6 @@ set top_layer [[$tech findRoutingLayer [$block_db getMaxRoutingLayer]] getName]
 set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
 global_route -start_incremental
 
-# start cells
-# Every cell of the start layout is listed, so that the report can tell
-# the removed ones and the moved ones from the rest.
-set start_cells {}
-foreach inst [$block_db getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # cones
 # Each row names a pin of a new or changed register or of a new cell, and
 # the net that it takes: a new net, a register's output or a port.
