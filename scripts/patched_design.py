@@ -6,7 +6,7 @@ import json
 import sys
 from pathlib import Path
 
-# keys whose paths are taken from the copy; the rest stay the project's
+# paths under these folders are taken from the copy
 COPIED = ("rtl/", "tb/", "model/", "models/")
 
 
