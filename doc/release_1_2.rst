@@ -9,7 +9,8 @@ settings are unchanged and ``make`` still builds the 1.1 layouts with the
 sums of the 1.1 release notes. The change is ``eco/list_depth.patch``, and
 the layouts of this release are the ECO stage's output, ``8_eco``, in
 ``build/tern_cfl_list_depth`` and ``build/tern_cfl_revb_list_depth``. The
-release run is described under `Release run`_. Releases 1.0 and 1.1 have
+release commit is ``4f2204f``, and its release run is described under
+`Release run`_. Releases 1.0 and 1.1 have
 notes of their own.
 
 Changes from release 1.1
@@ -66,8 +67,8 @@ Targets
 -------
 
 Figures are from the whole sign-off runs S11 (base) and B6 (Revision B) on
-commit ``42b2d5e``, whose layouts the release run rebuilt, with the own
-checks of the same runs and ``make hold-buffers``. The 1.1 figures are from
+commit ``42b2d5e``, whose layouts the release run R6 rebuilt byte for byte,
+with the own checks of the same runs and ``make hold-buffers``. The 1.1 figures are from
 runs S10 and B5.
 
 =========================================  ==================  ==================  ==================
@@ -164,4 +165,37 @@ Estimated or open
 Release run
 -----------
 
-Run R5 is described in ``runs/r5_release_1_2.rst``.
+Run R6 was ``make release`` on commit ``4f2204f`` in a clean clone with an
+empty ``build/``. It took 90 minutes and ended with exit status 0, with
+SIGNOFF PASS and the release bars for all four layouts (31 or 32 checks
+passed each, ``faults`` 14 of 14 in the 1.1 base and 2 of 2 in each ECO
+layout) and every own check passed. The 1.1 layouts came out with the sums
+of the 1.1 release notes, and the ECO layouts with those of runs S11 and B6.
+``runs/r6_release_1_2.rst`` records the run and the stopped run R5 before
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256 (first 16 digits)
+   * - ``tern_cfl_list_depth/8_eco.odb``
+     - ``64dd239b91a420c3``
+   * - ``tern_cfl_list_depth/8_eco.def``
+     - ``0540a0c15572f520``
+   * - ``tern_cfl_list_depth/8_eco.gds``
+     - ``e43aae881f6f4f24``
+   * - ``tern_cfl_list_depth/8_eco.v``
+     - ``308145fb5d1a5efa``
+   * - ``tern_cfl_list_depth/8_eco.spef``
+     - ``74255e6d23c30c16``
+   * - ``tern_cfl_revb_list_depth/8_eco.odb``
+     - ``4a2ed432ad00f03b``
+   * - ``tern_cfl_revb_list_depth/8_eco.def``
+     - ``169c9cc9f58258ae``
+   * - ``tern_cfl_revb_list_depth/8_eco.gds``
+     - ``082ed02cd3fbd31e``
+   * - ``tern_cfl_revb_list_depth/8_eco.v``
+     - ``767488539c83aa1a``
+   * - ``tern_cfl_revb_list_depth/8_eco.spef``
+     - ``76db249d01f9764d``

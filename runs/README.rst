@@ -385,3 +385,21 @@ bench's backlog run.
      - 0
      - 5,322 (cells)
      - s11_b6_list_depth_signoff.rst
+   * - R5
+     - release 1.2 run, stopped at the first ECO sign-off
+     - as S10 and B5
+     - 0
+     - as S10 and B5
+     - 0
+     - 0
+     - as S10 and B5
+     - r6_release_1_2.rst
+   * - R6
+     - release 1.2 run, PASS for all four layouts
+     - +55.1, +59.3, +54.4, +58.9
+     - 0
+     - +8.0, +7.0, +7.8, +7.0
+     - 0
+     - 0
+     - as S10, B5, S11 and B6
+     - r6_release_1_2.rst
