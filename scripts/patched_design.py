@@ -6,28 +6,26 @@ import json
 import sys
 from pathlib import Path
 
-# paths under these folders are taken from the copy
-COPIED = ("rtl/", "tb/", "model/", "models/")
-
-
-def moved(path, copy):
-    return f"{copy}/{path}" if path.startswith(COPIED) or path in ("rtl", "tb", "model", "models") else path
+def moved(path, copy, folders):
+    inside = any(path == folder or path.startswith(folder + "/") for folder in folders)
+    return f"{copy}/{path}" if inside else path
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the project's design.json")
     parser.add_argument("copy", help="folder of the patched copy, from the project's root")
+    parser.add_argument("--folders", nargs="+", required=True, help="the project's folders that the copy holds")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
-    design["files"] = [moved(path, args.copy) for path in design["files"]]
-    design["inc"] = [moved(path, args.copy) for path in design.get("inc") or []]
+    design["files"] = [moved(path, args.copy, args.folders) for path in design["files"]]
+    design["inc"] = [moved(path, args.copy, args.folders) for path in design.get("inc") or []]
     bench = design["bench"]
-    bench["files"] = [moved(path, args.copy) for path in bench["files"]]
-    bench["inc"] = [moved(path, args.copy) for path in bench.get("inc") or []]
+    bench["files"] = [moved(path, args.copy, args.folders) for path in bench["files"]]
+    bench["inc"] = [moved(path, args.copy, args.folders) for path in bench.get("inc") or []]
     if design.get("model"):
-        design["model"] = moved(design["model"], args.copy)
+        design["model"] = moved(design["model"], args.copy, args.folders)
     for path in design["files"] + bench["files"]:
         if not Path(path.replace(args.copy + "/", "", 1)).exists():
             print(f"patched_design: no {path} in the project", file=sys.stderr)
