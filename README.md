@@ -22,8 +22,9 @@ R6, `make release` from a clean clone with an empty `build/`, gave SIGNOFF
 PASS with the release bars for all four layouts (both 1.1 revisions and both
 ECO layouts), every own check passed, and the ECO layouts came out byte for
 byte as in the sign-off runs S11 (base) and B6 (Revision B) on commit
-`42b2d5e`, whose figures the table gives. Later commits change documents and
-an unused list in the ECO stage, with the same layouts. No item is pending,
+`42b2d5e`, whose figures the table gives. Later commits change documents, an
+unused list in the ECO stage and how make names the patched copy's folders,
+with the same layouts. No item is pending,
 so there is no `signoff/pending` file. `doc/release_1_2.rst` gives the
 changes, figures and open items, and releases 1.0 and 1.1 have notes of
 their own. Revision B's layout picture is `runs/b6_final.png`.
