@@ -8,6 +8,7 @@ BANKS = 4
 ROWS = 256
 COUNT_WORD = 3
 WORD_MASK = 0xFFFFFFFF
+DEPTH_MASK = 0x7FF
 
 ADDR_CONTROL = 0x00
 ADDR_CREDIT_LIMIT = 0x04
@@ -101,6 +102,7 @@ class TernCfl:
         self.limit = 0
         self.outstanding = 0
         self.reset_seen = 1
+        self.list_depth = 0
         self.counters = {name: 0 for name in COUNTERS.values()}
 
     def reset_reg(self):
@@ -125,6 +127,7 @@ class TernCfl:
         else:
             self.dirty[index] = True
             self.order.append(index)
+            self.list_depth += 1
         return list(image)
 
     def pop(self):
@@ -134,6 +137,7 @@ class TernCfl:
         index = self.order.popleft()
         self.dirty[index] = False
         self.outstanding += 1
+        self.list_depth -= 1
         self._count("rec_sent")
         return index, list(self.store.image[index])
 
@@ -154,7 +158,8 @@ class TernCfl:
             return self.limit
         if addr == ADDR_STATUS:
             # the sweep is not modelled, so INIT_DONE reads 1
-            return 1 | (int(self.list_empty()) << 1) | (self.reset_seen << 2) | (self.outstanding << 8)
+            return (1 | (int(self.list_empty()) << 1) | (self.reset_seen << 2) | (self.outstanding << 8)
+                    | ((self.list_depth & DEPTH_MASK) << 16))
         if addr in COUNTERS:
             return self.counters[COUNTERS[addr]]
         return 0
@@ -182,6 +187,9 @@ class BankModel:
     at the earliest. Records leave in order, one an edge. For each record,
     latencies holds the acceptance edge of the update that dirtied the slot,
     the edges from there to the edge that raises rec_valid, and the path.
+    list_depth is LIST_DEPTH as held after the last edge: one up for each
+    write that pushes or takes the fast path, one down on the edge after a
+    record leaves, at which rec_valid is high.
     """
 
     def __init__(self, window=4, limit=255, return_delay=8, starve=4):
@@ -203,6 +211,8 @@ class BankModel:
         self.edge = 0
         self.first_accept = {}
         self.latencies = []
+        self.list_depth = 0
+        self.rec_valid = False
 
     def step(self, offer):
         """One clk edge. offer is an index or None. Returns True if accepted."""
@@ -215,9 +225,12 @@ class BankModel:
         waiting_before = any(entry["read"] is None for entry in self.window)
         credit_before = self.outstanding < self.limit
 
-        # record leaves the window in order
+        # record leaves the window in order, and the one sent on the last edge is counted down
+        self.list_depth -= int(self.rec_valid)
+        self.rec_valid = False
         if self.window and self.window[0]["data"] is not None and self.window[0]["data"] < edge:
             entry = self.window.popleft()
+            self.rec_valid = True
             self.records += 1
             self.returns.append(edge + self.return_delay)
             self.latencies.append((entry["accept"], edge - entry["accept"], entry["path"]))
@@ -274,10 +287,12 @@ class BankModel:
                 self.window.append({"index": write, "read": edge, "data": edge + int(port_busy), "wait": 0,
                                     "accept": accept, "path": "deferred" if port_busy else "fast"})
                 self.outstanding += 1
+                self.list_depth += 1
             else:
                 self.dirty.add(write)
                 self.order.append(write)
                 self.first_accept[write] = accept
+                self.list_depth += 1
 
         # skid and IS
         if granted:

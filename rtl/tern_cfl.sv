@@ -69,6 +69,7 @@ module tern_cfl #(
 
   logic                 fast_allowed;
   logic                 fast;
+  logic                 clean_write;
   logic                 conflated;
   logic                 pop;
   logic                 list_empty;
@@ -217,6 +218,9 @@ module tern_cfl #(
     .head(head)
   );
 
+  // a write that pushes its slot or takes the fast path
+  assign clean_write = write_valid & !conflated;
+
   cfl_emit #(
     .BANKS(BANKS)
   ) u_emit (
@@ -269,6 +273,7 @@ module tern_cfl #(
     .rec_sent(rec_valid),
     .credit_error(credit_error),
     .index_error(index_error),
+    .clean_write(clean_write),
     .update_enable_next(update_enable_next),
     .emit_enable(emit_enable),
     .limit_next(limit_next)

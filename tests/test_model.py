@@ -140,6 +140,70 @@ def test_clk_reset_disables_emit_and_clears():
     assert model.counters["credit_errors"] == 1
 
 
+def depth(model):
+    return (model.reg_read(ADDR_STATUS) >> 16) & 0x7FF
+
+
+def test_list_depth_counts_records_owed():
+    model = enabled(limit=1)
+    for index in (5, 700, 5, 300):
+        model.update(index, 0, [0] * 16)
+    assert depth(model) == 3
+    assert model.pop()[0] == 5
+    assert depth(model) == 2
+    assert model.reg_read(ADDR_STATUS) >> 27 == 0
+
+
+def test_list_depth_kept_by_register_writes_and_register_reset():
+    model = enabled(limit=0)
+    for index in range(40):
+        model.update(index * 25, 0, [0] * 16)
+    for addr in (ADDR_CONTROL, ADDR_CREDIT_LIMIT, ADDR_STATUS, ADDR_UPD_ACCEPTED, ADDR_UPD_CONFLATED,
+                 ADDR_REC_SENT, ADDR_CREDIT_ERRORS, ADDR_INDEX_ERRORS):
+        model.reg_write(addr, 0)
+        assert depth(model) == 40
+    model.reset_reg()
+    assert depth(model) == 40
+    model.reset_clk()
+    assert depth(model) == 0
+
+
+def test_list_depth_follows_the_counters_until_one_is_written():
+    rng = random.Random(7)
+    model = enabled(limit=3)
+    for _ in range(3000):
+        if rng.randrange(3):
+            model.update(rng.randrange(SLOTS) if rng.randrange(2) else rng.randrange(8), 0, [0] * 16)
+        elif model.pop():
+            model.credit_return()
+        counters = model.counters
+        assert depth(model) == (counters["upd_accepted"] - counters["upd_conflated"] - counters["index_errors"]
+                                - counters["rec_sent"])
+    while model.pop():
+        model.credit_return()
+    assert depth(model) == 0 and model.list_empty()
+
+
+def test_list_depth_full_list():
+    model = enabled(limit=0)
+    for index in range(SLOTS):
+        model.update(index, 0, [0] * 16)
+    assert depth(model) == SLOTS
+
+
+def test_bank_model_list_depth_counts_list_window_and_record():
+    # every slot in the list or the window owes one record, and so does the
+    # record on rec_valid until the edge that counts it down
+    rng = random.Random(11)
+    model = BankModel(limit=6, return_delay=3)
+    for _ in range(20000):
+        model.step(rng.randrange(64) if rng.randrange(5) else None)
+        assert model.list_depth == len(model.order) + len(model.window) + int(model.rec_valid)
+    for _ in range(200):
+        model.step(None)
+    assert model.list_depth == 0
+
+
 def test_bank_model_without_emit_meets_stall_rate():
     # with no emit reads the rate solves r = 1 - r/4
     rng = random.Random(3)
