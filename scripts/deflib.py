@@ -33,6 +33,35 @@ class Pin:
 
 
 @dataclass
+class Row:
+    name: str
+    site: str
+    x: float
+    y: float
+    orient: str
+    count_x: int
+    count_y: int
+    step_x: float
+    step_y: float
+
+
+@dataclass
+class Master:
+    name: str
+    width: float = 0.0
+    height: float = 0.0
+    cls: str = ""
+    site: str = ""
+    pins: dict = field(default_factory=dict)
+
+
+@dataclass
+class Library:
+    sites: dict = field(default_factory=dict)
+    masters: dict = field(default_factory=dict)
+
+
+@dataclass
 class Design:
     units: int = 1000
     die: tuple = ()
@@ -41,6 +70,8 @@ class Design:
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
     net_layers: dict = field(default_factory=dict)
+    site_rows: list = field(default_factory=list)
+    net_uses: dict = field(default_factory=dict)
 
     def core(self):
         if not self.rows:
@@ -84,6 +115,71 @@ def read_lef_sizes(paths):
     if not sizes:
         raise LayoutError("no MACRO sizes read from the LEF files")
     return sizes
+
+
+def read_lef(paths):
+    """Sites and masters, with each master's pin directions, from LEF files."""
+    library = Library()
+    for path in paths:
+        site = None
+        master = None
+        pin = None
+        obstruction = False
+        properties = False
+        with _open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                head = words[0]
+                if properties or head == "PROPERTYDEFINITIONS":
+                    properties = words != ["END", "PROPERTYDEFINITIONS"]
+                    continue
+                if master is None:
+                    if head == "SITE" and len(words) > 1:
+                        site = words[1]
+                    elif site and head == "SIZE":
+                        library.sites[site] = (float(words[1]), float(words[3]))
+                    elif site and head == "END" and words[1:2] == [site]:
+                        site = None
+                    elif head == "MACRO":
+                        master = Master(words[1])
+                        library.masters[master.name] = master
+                    continue
+                if head == "END" and words[1:2] == [master.name]:
+                    master = None
+                elif pin is not None:
+                    if head == "DIRECTION":
+                        master.pins[pin] = words[1]
+                    elif head == "END" and words[1:2] == [pin]:
+                        pin = None
+                elif obstruction:
+                    obstruction = head != "END"
+                elif head == "PIN":
+                    pin = words[1]
+                    master.pins.setdefault(pin, "")
+                elif head == "OBS":
+                    obstruction = True
+                elif head == "CLASS":
+                    master.cls = " ".join(words[1:])
+                elif head == "SIZE":
+                    master.width = float(words[1])
+                    master.height = float(words[3])
+                elif head == "SITE":
+                    master.site = words[1]
+    if not library.masters:
+        raise LayoutError("no MACRO read from the LEF files")
+    return library
+
+
+def instance_pins(design):
+    """Instance -> {pin: net} from the NETS section; block pins are left out."""
+    pins = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                pins.setdefault(instance, {})[pin] = net
+    return pins
 
 
 def _statements(handle):
@@ -151,6 +247,7 @@ def _read_row(design, words):
     width = count_x * step_x if count_x > 1 else step_x
     height = count_y * step_y if count_y > 1 else 0.27
     design.rows.append((x, y, x + width, y + height))
+    design.site_rows.append(Row(words[1], words[2], x, y, words[5], count_x, count_y, step_x, step_y))
 
 
 def _read_component(design, statement):
@@ -196,6 +293,9 @@ def _read_net(design, statement):
     body = statement.split("+", 1)[0]
     connections = [(_unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", body)]
     design.nets[name] = connections
+    use = re.search(r"\+ USE (\w+)", statement)
+    if use:
+        design.net_uses[name] = use.group(1)
     layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", statement))
     if layers:
         design.net_layers[name] = layers
