@@ -1,4 +1,3 @@
-import json
 import os
 import subprocess
 from pathlib import Path
@@ -11,14 +10,37 @@ SCRIPT = ROOT / "scripts" / "hold_buffers.tcl"
 ENVIRONMENT = {name: value for name, value in os.environ.items()
                if not name.startswith("HOLD_") and name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
 
-COMPONENTS = [
-    "    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 0 0 ) N ;",
-    "    - hold2 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 270 0 ) N ;",
-    "    - eco_hold3 BUFx2_ASAP7_75t_R + PLACED ( 540 0 ) N ;",
-    "    - eco_buffer4 BUFx2_ASAP7_75t_R + PLACED ( 810 0 ) N ;",
-    "    - u_regs.value$_DFF_P_ SDFHx1_ASAP7_75t_L",
-    "      + PLACED ( 1080 0 ) N ;",
-]
+FLOP = "SDFHx1_ASAP7_75t_L"
+HOLD = "HB1xp67_ASAP7_75t_R"
+MERGE_FLOP = "u_merge.rd_payload[0]$_DFF_P_"
+
+# a small layout with a hold cell of each class and one of the ECO stage
+CELLS = {
+    "tie_low": ("TIELOx1_ASAP7_75t_R", {"L": "low"}),
+    "u_gate": ("ICGx1_ASAP7_75t_R", {"CLK": "clk", "ENA": "enable", "SE": "scan_en", "GCLK": "gated_clk"}),
+    "r_in": (FLOP, {"CLK": "clk", "D": "in_held", "SE": "scan_en", "SI": "low", "QN": "q_in"}),
+    "r_a": (FLOP, {"CLK": "clk", "D": "eco_d", "SE": "scan_en", "SI": "a_si", "QN": "q_a"}),
+    "r_b": (FLOP, {"CLK": "gated_clk", "D": "low", "SE": "scan_en", "SI": "b_si", "QN": "q_b"}),
+    "r_e": (FLOP, {"CLK": "clk", "D": "e_d", "SE": "scan_en", "SI": "low", "QN": "q_e"}),
+    MERGE_FLOP: (FLOP, {"CLK": "clk", "D": "m_d", "SE": "scan_en", "SI": "low", "QN": "q_m"}),
+    "spare_i00_flop": (FLOP, {"CLK": "clk", "D": "low", "SE": "scan_en", "SI": "s_si"}),
+    "u_macro": ("fakeregfile_128x64", {"wclk": "clk", "rclk": "clk", "wen_in": "c_wen"}),
+    "hold1": (HOLD, {"A": "in_a", "Y": "in_held"}),
+    "hold2": (HOLD, {"A": "q_in", "Y": "m_d"}),
+    "hold3": (HOLD, {"A": "q_in", "Y": "a_si"}),
+    "hold4": (HOLD, {"A": "q_a", "Y": "b_si"}),
+    "hold5": (HOLD, {"A": "q_b", "Y": "s_si"}),
+    "hold6": (HOLD, {"A": "q_a", "Y": "c_wen"}),
+    "hold7": (HOLD, {"A": "q_a", "Y": "e_d"}),
+    "hold8": (HOLD, {"A": "q_e", "Y": "out_y"}),
+    "eco_hold9": (HOLD, {"A": "q_m", "Y": "eco_d"}),
+}
+PORTS = {"clk": "INPUT", "scan_en": "INPUT", "enable": "INPUT", "in_a": "INPUT", "out_y": "OUTPUT"}
+CONSTRAINTS = {
+    "func": "create_clock -name clk -period 1000 [get_ports clk]\n"
+            "set_input_delay 0 -clock clk [get_ports in_a]\n",
+    "shift": "create_clock -name clk -period 10000 [get_ports clk]\n",
+}
 
 ECO_REPORT = """change list eco/tern_cfl.changes
 hold allowance 1 ps
@@ -26,134 +48,152 @@ rounds 1
 fill cells removed 2, added 2
 
 line\tkind\ttarget\tvalue\tcells\thold_fast_ps\thold_slow_ps\tsetup_slow_ps\tresult
-4\thold\tu_regs.value$_DFF_P_/SI\t6\tBUFx2_ASAP7_75t_R\t-2.1 -> 17.6\t2.3 -> 40.9\t815.8 -> 779.1\tapplied
-5\tbuffer\tu_regs.value$_DFF_P_/D\tBUFx2_ASAP7_75t_R\tBUFx2_ASAP7_75t_R\t20.0 -> 31.0\t40.0 -> 52.0\t300.0 -> 290.0\tapplied
+4\thold\tr_a/D\t6\tHB1xp67_ASAP7_75t_R\t-2.1 -> 17.6\t2.3 -> 40.9\t815.8 -> 779.1\tapplied
+5\tbuffer\tr_e/D\tBUFx2_ASAP7_75t_R\tBUFx2_ASAP7_75t_R\t20.0 -> 31.0\t40.0 -> 52.0\t300.0 -> 290.0\tapplied
 
 new_instance\tmaster\tx_um\ty_um\tfrom_pin_um\tline
-eco_hold3\tBUFx2_ASAP7_75t_R\t0.54\t0.0\t0.45\t4
-eco_buffer4\tBUFx2_ASAP7_75t_R\t0.81\t0.0\t0.44\t5
+eco_hold9\tHB1xp67_ASAP7_75t_R\t0.54\t0.0\t0.45\t4
+eco_buffer10\tBUFx2_ASAP7_75t_R\t0.81\t0.0\t0.44\t5
 
 resized_instance\tfrom\tto\tline
 
 nets touched 0
 """
 
-# Each mode's pass is replaced by this stand-in, which writes the rows of
-# its plan, so that the merge and the checks run without the timer.
-PASS = """#!/usr/bin/env python3
-import json, os, sys, time
-plan = json.load(open(os.environ["FAKE_PLAN"]))[os.environ["HOLD_PASS"]]
-time.sleep(plan.get("sleep", 0))
-if plan.get("exit"):
-    sys.exit(plan["exit"])
-root = os.path.splitext(os.environ["HOLD_ROWS"])[0]
-columns = ["buffer", "stage", "mode", "class", "crossing", "endpoint", "startpoint", "launch_branch",
-           "capture_branch", "endpoints", "mixed", "slack_ps", "skew_ps", "nominal_skew_ps", "derate_ps",
-           "uncertainty_ps", "crpr_ps", "hold_time_ps", "data_ps", "buffers_ps"]
-with open(root + ".tsv", "w") as rows:
-    print("\\t".join(columns), file=rows)
-    for buffer, (stage, kind, slack) in plan["rows"].items():
-        row = dict.fromkeys(columns, "-")
-        row.update(buffer=buffer, stage=stage, mode=os.environ["HOLD_PASS"], **{"class": kind},
-                   endpoint=buffer + "_end/SI", endpoints="0" if slack == "-" else "1", mixed="0")
-        if slack != "-":
-            row.update({column: "1.00" for column in columns[12:]}, slack_ps=slack, startpoint="start/QN")
-        print("\\t".join(row[column] for column in columns), file=rows)
-with open(root + ".links.tsv", "w") as links:
-    print("endpoint\\tmode\\tclass\\tcrossing\\tstartpoint\\thold_buffers\\tslack_ps\\tskew_ps\\tnominal_skew_ps", file=links)
-with open(root + ".layout.tsv", "w") as layout:
-    print("figure\\tvalue\\nplaced_cells\\t40\\ncell_area_um2\\t100.0\\nutilization_pct\\t50.0", file=layout)
-"""
 
-PLAN = {
-    "func": {"rows": {"hold1": ["flow", "b", "20.00"], "hold2": ["flow", "e", "25.00"],
-                      "eco_hold3": ["eco", "untimed", "-"]}},
-    "shift": {"rows": {"hold1": ["flow", "untimed", "-"], "hold2": ["flow", "untimed", "-"],
-                       "eco_hold3": ["eco", "d", "30.00"]}},
-}
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def write_def(path, components):
-    lines = ["VERSION 5.8 ;", "DESIGN tern_cfl ;", "UNITS DISTANCE MICRONS 1000 ;",
-             f"COMPONENTS {sum(line.lstrip().startswith('- ') for line in components)} ;",
-             *components, "END COMPONENTS", "END DESIGN"]
+def spef_name(name):
+    return "".join("\\" + char if char in ".[]$" else char for char in name)
+
+
+def components(cells):
+    return [f"    - {def_name(name)} {master} + PLACED ( {2160 * index} 0 ) N ;"
+            for index, (name, (master, _)) in enumerate(cells.items())]
+
+
+def connections(cells):
+    nets = {}
+    for port in PORTS:
+        nets.setdefault(port, []).append(("PIN", port))
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append((name, pin))
+    return nets
+
+
+def layout(tmp_path, cells, lines=None, declared=None):
+    nets = connections(cells)
+    sections = [f"PINS {len(PORTS)} ;"]
+    sections += [f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL ;"
+                 for port, direction in PORTS.items()]
+    sections += ["END PINS", f"NETS {len(nets)} ;"]
+    sections += [f"    - {net} " + " ".join(f"( {def_name(name)} {pin} )" for name, pin in ends) + " ;"
+                 for net, ends in nets.items()]
+    sections += ["END NETS"]
+    lines = components(cells) if lines is None else lines
+    path = tmp_path / "7_eco.def"
+    path.write_text("\n".join([
+        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN tern_cfl ;",
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;",
+        f"COMPONENTS {len(lines) if declared is None else declared} ;", *lines, "END COMPONENTS",
+        *sections, "END DESIGN"]) + "\n")
+    return path
+
+
+def parasitics(path, cells):
+    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "tern_cfl"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""',
+             '*VERSION ""', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
+             "*PORTS"]
+    lines += [f"{port} {direction[0]}" for port, direction in PORTS.items()]
+    outputs = {"L", "GCLK", "QN", "Y"}
+    for net, ends in connections(cells).items():
+        names = [pin if name == "PIN" else f"{spef_name(name)}:{pin}" for name, pin in ends]
+        lines += ["", f"*D_NET {net} 0.0005", "*CONN"]
+        for (name, pin), spef in zip(ends, names):
+            if name == "PIN":
+                lines.append(f"*P {spef} {PORTS[pin][0]}")
+            else:
+                lines.append(f"*I {spef} {'O' if pin in outputs else 'I'}")
+        lines += ["*CAP"] + [f"{index} {name} 0.0001" for index, name in enumerate(names, 1)]
+        lines += ["*RES"] + [f"{index} {names[0]} {name} 10" for index, name in enumerate(names[1:], 1)]
+        lines += ["*END"]
     path.write_text("\n".join(lines) + "\n")
     return path
 
 
-def count(tmp_path, plan=PLAN, components=COMPONENTS, settings=None):
-    for mode in ("func", "shift"):
-        (tmp_path / f"tern_cfl_{mode}.sdc").write_text("")
-    (tmp_path / "7_eco.spef").write_text("*SPEF \"IEEE 1481-1998\"\n")
+def count(tmp_path, cells=CELLS, lines=None, declared=None, settings=None):
+    sdc_files = []
+    for mode, text in CONSTRAINTS.items():
+        sdc = tmp_path / f"small_{mode}.sdc"
+        sdc.write_text(text)
+        sdc_files.append(str(sdc))
     (tmp_path / "eco.rpt").write_text(ECO_REPORT)
-    (tmp_path / "plan.json").write_text(json.dumps(plan))
-    tool = tmp_path / "pass.py"
-    tool.write_text(PASS)
-    tool.chmod(0o755)
+    flow_cells = {name: cell for name, cell in cells.items() if not name.startswith("eco_")}
+    repaired = tmp_path / "5_1_grt.def"
+    repaired.write_text("\n".join([f"COMPONENTS {len(flow_cells)} ;", *components(flow_cells),
+                                   "END COMPONENTS"]) + "\n")
     environment = dict(ENVIRONMENT,
-                       HOLD_DEF=str(write_def(tmp_path / "7_eco.def", components)),
-                       HOLD_SPEF=str(tmp_path / "7_eco.spef"),
-                       HOLD_SDC=f"{tmp_path / 'tern_cfl_func.sdc'} {tmp_path / 'tern_cfl_shift.sdc'}",
-                       HOLD_REPAIRED_DEF=str(write_def(tmp_path / "5_1_grt.def", COMPONENTS[:2])),
+                       HOLD_DEF=str(layout(tmp_path, cells, lines, declared)),
+                       HOLD_SPEF=str(parasitics(tmp_path / "7_eco.spef", cells)),
+                       HOLD_SDC=" ".join(sdc_files),
+                       HOLD_REPAIRED_DEF=str(repaired),
                        HOLD_ECO_REPORT=str(tmp_path / "eco.rpt"),
                        HOLD_REPORT=str(tmp_path / "hold_buffers.rpt"),
-                       HOLD_ROWS=str(tmp_path / "hold_buffers.tsv"),
-                       HOLD_TOOL=str(tool), FAKE_PLAN=str(tmp_path / "plan.json"))
+                       HOLD_ROWS=str(tmp_path / "hold_buffers.tsv"))
     environment.update(settings or {})
     result = subprocess.run(["openroad", "-no_init", "-exit", str(SCRIPT)], cwd=ROOT, env=environment,
-                            capture_output=True, text=True, timeout=120)
+                            capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout + result.stderr
 
 
-def test_flow_and_eco_cells_are_counted(tmp_path):
+def test_every_class_is_counted(tmp_path):
     status, output = count(tmp_path)
     assert status == 0, output
     assert "FAIL" not in output
-    assert ("summary: hold cells 3 (flow 2, ECO 1) of 40 placed cells, "
-            "a 0, b 1, c 0, d 1, e 1, untimed 0") in output
+    assert ("summary: hold cells 9 (flow 8, ECO 1), "
+            "a 1, b 1, s 1, c 1, d 1, m 1, e 2, untimed 1") in output
+    rows = [line.split("\t") for line in (tmp_path / "hold_buffers.tsv").read_text().splitlines()[1:]]
+    assert {row[0]: row[3] for row in rows} == {
+        "hold1": "d", "hold2": "m", "hold3": "a", "hold4": "b", "hold5": "s", "hold6": "c",
+        "hold7": "e", "hold8": "untimed", "eco_hold9": "e"}
     report = (tmp_path / "hold_buffers.rpt").read_text()
-    assert "hold cells 3, flow 2, ECO 1" in report
-    assert "checked flow cells as in 5_1_grt.def (2)" in report
+    assert "hold cells 9, flow 8, ECO 1" in report
+    assert "checked flow cells as in 5_1_grt.def (8)" in report
     assert "checked ECO cells as in eco.rpt (1)" in report
+    assert [line.split() for line in report.splitlines() if line.startswith(("d ", "m "))][-2:] == [
+        ["d", "in_a", "1"], ["m", "r_in", "1"]]
+    # in_a has an input delay in func alone
+    assert ["d", "input", "port", "1", "0", "1"] in [line.split() for line in report.splitlines()]
 
 
 def renamed(old, new):
-    return [line.replace(old, new) for line in COMPONENTS]
-
-
-def drop(plan, mode, buffer):
-    plan = json.loads(json.dumps(plan))
-    del plan[mode]["rows"][buffer]
-    return plan
+    return [line.replace(f"- {old} ", f"- {new} ") for line in components(CELLS)]
 
 
 @pytest.mark.parametrize("change, message", [
     (dict(settings={"HOLD_SPEF": "/nonexistent/7_eco.spef"}), "cannot read /nonexistent/7_eco.spef"),
-    (dict(components=renamed("- hold2 ", "- spare2 ")), "1 missing (hold2)"),
-    (dict(components=renamed("- eco_hold3 ", "- eco_hold7 ")), "1 missing (eco_hold3), 1 extra (eco_hold7)"),
+    (dict(lines=renamed("hold2", "spare2")), "1 missing (hold2)"),
+    (dict(lines=renamed("eco_hold9", "eco_hold7")), "1 missing (eco_hold9), 1 extra (eco_hold7)"),
     (dict(settings={"HOLD_ECO_REPORT": ""}), "no ECO report"),
-    (dict(components=COMPONENTS + ["    PLACED ( 0 0 ) N ;"]), "cannot parse a component line"),
-    (dict(settings={"HOLD_LOGS": "LOG"}), "the logs report 1 inserted"),
-    (dict(plan=drop(PLAN, "shift", "hold2")), "the shift pass classed 2 hold cells"),
-    (dict(plan=dict(PLAN, func={"exit": 3})), "the func pass failed"),
-    (dict(plan=dict(PLAN, shift={"sleep": 30}), settings={"HOLD_PASS_LIMIT": "2"}),
-     "the shift pass timed out after 2 s"),
+    (dict(lines=components(CELLS) + ["    PLACED ( 0 0 ) N ;"]), "cannot parse a component line"),
+    (dict(declared=len(CELLS) + 1), f"declares {len(CELLS) + 1} components and holds {len(CELLS)}"),
+    (dict(cells=dict(CELLS, hold10=(HOLD, {"A": "q_e"}))), "cannot class hold10, which drives no pin"),
+    (dict(settings={"HOLD_PASS_LIMIT": "1"}), "the func pass timed out after 1 s"),
 ])
 def test_bad_input_fails(tmp_path, change, message):
-    settings = change.get("settings", {})
-    if settings.get("HOLD_LOGS") == "LOG":
-        log = tmp_path / "route.log"
-        log.write_text("[INFO RSZ-0032] Inserted 1 hold buffers.\n")
-        settings = dict(settings, HOLD_LOGS=str(log))
-    status, output = count(tmp_path, **dict(change, settings=settings))
+    status, output = count(tmp_path, **change)
     assert status != 0
     assert "FAIL hold_buffers: " in output
     assert message in output, output
 
 
-def test_short_def_fails(tmp_path):
-    path = write_def(tmp_path / "short.def", COMPONENTS)
-    path.write_text(path.read_text().replace("COMPONENTS 5 ;", "COMPONENTS 6 ;"))
-    status, output = count(tmp_path, settings={"HOLD_REPAIRED_DEF": str(path)})
+def test_failing_pass_fails(tmp_path, monkeypatch):
+    monkeypatch.setitem(CONSTRAINTS, "shift", CONSTRAINTS["shift"] + "set_scan_budget 10\n")
+    status, output = count(tmp_path)
     assert status != 0
-    assert "declares 6 components and holds 5" in output
+    assert "FAIL hold_buffers: the shift pass failed: " in output, output
+    assert 'invalid command name "set_scan_budget"' in output
