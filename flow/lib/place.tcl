@@ -7,6 +7,13 @@ read_constraints $sdc_file
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare islands
+# They take fixed places among the placed cells, ahead of the scan stitch,
+# which takes their flops into the chains.
+source flow/lib/spares.tcl
+source flow/$block/spares.tcl
+insert_spare_islands $spare_points $report_dir/place.spares.tsv
+
 # scan chains
 # The base revision stitches them and writes the scan netlist that later
 # revisions start from. The constraints are read again because some of them

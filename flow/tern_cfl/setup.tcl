@@ -46,6 +46,26 @@ set sync_first_stage {*sync*capture*}
 # placement
 set place_density 0.5
 
+# spare islands
+# Each island stands on two rows, about 3 um wide, so that a cell of each
+# kind is within 1.5 um of its centre. Centres 23 um apart keep every logic
+# cell within 25 um of a spare of each kind. NAND2 and OAI22 inputs are tied
+# high and the rest low.
+set spare_cells {
+  lower {nor2_0 NOR2x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R
+         aoi22 AOI22x1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_L}
+  upper {nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+         tiehi TIEHIx1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R}
+}
+set spare_high_roles {nand2 oai22}
+set spare_clock clk
+set spare_radius 23.0
+
+# The band's lattice has 7 rows, the least that keeps rows within 23 um over
+# the base revision's 122.5 um band. Revision B places the same islands over
+# its shorter band, with rows closer together.
+set spare_band_rows 7
+
 # repair margins, in ps
 # Each hold repair aims at the 6 ps that every endpoint keeps at sign-off,
 # plus the gap between its own timing and sign-off's that 99% of the
