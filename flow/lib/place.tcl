@@ -14,6 +14,14 @@ source flow/lib/spares.tcl
 source flow/$block/spares.tcl
 insert_spare_islands $spare_points $report_dir/place.spares.tsv
 
+# clock gate copies
+# The base revision copies the gates, and later revisions find the copies in
+# its scan netlist.
+if {![info exists ::env(START_NETLIST)]} {
+  source flow/lib/clock_gates.tcl
+  copy_clock_gates [concat {*}[dict values $gate_copy_groups]] $gate_copy_slice $gate_copy_least $report_dir/place.gate_copies.tsv
+}
+
 # scan chains
 # The base revision stitches them and writes the scan netlist that later
 # revisions start from. The constraints are read again because some of them

@@ -111,3 +111,61 @@ dict for {bank pair} $bank_rams {
   lappend macro_cells $mouth $leaf
 }
 set_dont_touch [get_cells [lmap inst $macro_cells {$inst getName}]]
+
+# copies of the pipeline's clock gates
+# The tree builder takes each copy as a sink of its own, and may hang the
+# copies of one slice on different leaves. The copies of a group's slice
+# move to the leaf net that most of them share, so that the paths between their
+# registers part only at the gates.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Moves a gate's clock pin to a net, and removes the tree buffers that are
+# left driving nothing.
+proc hang_gate {gate net} {
+  set pin [$gate findITerm CLK]
+  set old [$pin getNet]
+  if {$old eq $net} return
+  $pin disconnect
+  $pin connect $net
+  while {![llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set buffer [[net_driver $old] getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $above
+  }
+}
+
+set slice_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {_s(\d+)_\d+$} [$inst getName] -> slice]} continue
+  dict for {group patterns} $gate_copy_groups {
+    foreach pattern $patterns {
+      if {[string match ${pattern}_s* [$inst getName]]} {
+        dict lappend slice_gates "$group $slice" $inst
+      }
+    }
+  }
+}
+set moved 0
+dict for {slice gates} $slice_gates {
+  set counts {}
+  foreach gate $gates {
+    dict incr counts [[$gate findITerm CLK] getNet]
+  }
+  set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne $shared} {
+      hang_gate $gate $shared
+      incr moved
+    }
+  }
+}
+puts "clock: [dict size $slice_gates] slices of gate copies, $moved copies moved to their slice's leaf"

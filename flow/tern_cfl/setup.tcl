@@ -46,6 +46,19 @@ set sync_first_stage {*sync*capture*}
 # placement
 set place_density 0.5
 
+# clock gate copies
+# From the skid buffer to the write-back register the pipeline copies 512
+# bits from stage to stage behind a clock gate each, and the record register
+# takes the window's entries bit for bit. Each 32-bit slice of a bus of 8 or
+# more registers takes a copy of its gate. The copies of one group and
+# slice share a tree net.
+set gate_copy_groups {
+  pipeline {u_input.g_entry*.u_gate.u_cell u_issue.u_is_gate.u_cell u_merge.u_*_gate.u_cell}
+  emit {u_emit.g_entry*.u_gate.u_cell u_emit.u_rec_gate.u_cell}
+}
+set gate_copy_slice 32
+set gate_copy_least 8
+
 # spare islands
 # Each island stands on two rows, about 3 um wide, so that a cell of each
 # kind is within 1.5 um of its centre. Centres 23 um apart keep every logic
