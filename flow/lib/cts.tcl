@@ -48,6 +48,9 @@ report_clock_arrivals $report_dir/cts_tree.clock.rpt
 unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin 10 -cap_margin 10
 read_modes
+# Hold is repaired ahead of setup as well, because the setup repair mends
+# any hold miss that it meets with cells and margins of its own.
+repair_hold [dict get $hold_margin cts]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold [dict get $hold_margin cts]
 detailed_placement

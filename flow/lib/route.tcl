@@ -28,6 +28,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin 10 -cap_margin 10
 read_modes
+# Hold is repaired ahead of setup as well, because the setup repair mends
+# any hold miss that it meets with cells and margins of its own.
+repair_hold [dict get $hold_margin groute]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold [dict get $hold_margin groute]
 detailed_placement
