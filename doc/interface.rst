@@ -156,10 +156,30 @@ high, and falls at most 8 cycles after ``reg_req`` is sampled low, unless the
 that raises ``reg_ack`` for a read, and holds that value until the next read
 is acknowledged. ``rst_reg_n`` clears it to 0.
 
-Addresses are byte addresses with ``reg_addr[1:0]`` ignored. A read returns
-the register as it stands at the ``clk`` edge of the access, and a write takes
-effect at that edge. An address not in the table reads 0 and ignores writes,
-and both are acknowledged. Unused bits read 0 and ignore writes.
+Every access is performed at one rising ``clk`` edge, the access edge. The
+``clk_reg`` edge that first samples ``reg_req`` high (edge ``R``) captures the
+access, the next ``clk_reg`` edge (``R`` + 1) passes the request into the
+``clk`` domain, and a two-flop synchronizer takes it on the next two ``clk``
+edges. The access edge is the third rising ``clk`` edge after ``R`` + 1. When
+``R`` + 1 falls within the setup and hold window of a ``clk`` edge, the
+synchronizer may take the request one edge later, and the access edge is then
+the fourth. At the periods under Ports, with ``R`` half a ``clk`` period from
+a ``clk`` edge, the access edge is the seventh ``clk`` edge after the first one
+that follows ``R``, which the testbench measures. While the ``clk`` domain is
+in reset or sweeping the request waits, and the access edge is the one after
+the edge that sets ``INIT_DONE``. After a ``rst_reg_n`` reset alone, ``R`` + 1
+is the first ``clk_reg`` edge at which the ``clk`` side has dropped the
+acknowledge of the abandoned access.
+
+A write takes effect at the access edge. A read returns every register as it
+stands after the edge before the access edge, so ``LIST_DEPTH`` and the
+counters include the events of every earlier edge and none of the access edge
+or later. That value reaches ``reg_rdata`` at the ``clk_reg`` edge that
+raises ``reg_ack``.
+
+Addresses are byte addresses with ``reg_addr[1:0]`` ignored. An address not in
+the table reads 0 and ignores writes, and both are acknowledged. Unused bits
+read 0 and ignore writes.
 
 Registers
 ---------
@@ -183,10 +203,6 @@ address   register            bits    field             access   reset
 0x001C    ``CREDIT_ERRORS``   31:0    count             RW       0
 0x0020    ``INDEX_ERRORS``    31:0    count             RW       0
 ========  ==================  ======  ================  =======  ===============
-
-``LIST_DEPTH`` is present in the ``list_depth`` layouts of release 1.2, in
-the base outline and in Revision B. The release 1.1 RTL and layouts do not
-have it, and there ``STATUS`` bits 26:16 read 0.
 
 ``UPD_EN``
    While 0, ``upd_ready`` is low. No update is accepted at an edge after the
@@ -251,11 +267,10 @@ accepted update has been written or dropped,
 
 Once updates stop with ``EMIT_EN`` = 1 and credit returned, the block drains
 and both sides are 0. ``LIST_EMPTY`` is then 1 and ``REC_SENT`` =
-``UPD_ACCEPTED`` − ``UPD_CONFLATED`` − ``INDEX_ERRORS``, which holds in
-release 1.1 as well. With ``EMIT_EN`` = 0 after updates, ``LIST_DEPTH`` is
-the backlog. While traffic runs, the counters can only be read at different
-edges, and their difference is not the backlog at any one edge, whereas a
-single ``STATUS`` read gives it.
+``UPD_ACCEPTED`` − ``UPD_CONFLATED`` − ``INDEX_ERRORS``. With ``EMIT_EN`` = 0
+after updates, ``LIST_DEPTH`` is the backlog. While traffic runs, the counters
+can only be read at different edges, and their difference is not the backlog
+at any one edge, whereas a single ``STATUS`` read gives it.
 
 Resets and the initialization sweep
 -----------------------------------
@@ -346,7 +361,8 @@ Where requests meet
    * - A register write in the cycle its counter counts
      - The written value is kept and that count is lost.
    * - A register read in the cycle its counter counts
-     - The order is free. The read returns the value before the edge.
+     - The read returns the value before the access edge, without that
+       count.
    * - A ``STATUS`` read on an edge at which ``LIST_DEPTH`` changes
      - The read data is loaded on that edge from the value before it, so
        the read returns ``LIST_DEPTH`` before the change.
