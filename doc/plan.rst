@@ -263,7 +263,7 @@ address  register             contents
 0x0004   ``CREDIT_LIMIT``     ``LIMIT``
 0x0008   ``STATUS``           ``INIT_DONE``, ``LIST_EMPTY``,
                               ``RESET_SEEN``, ``OUTSTANDING``,
-                              ``LIST_DEPTH`` (release 1.2)
+                              ``LIST_DEPTH``
 0x0010   ``UPD_ACCEPTED``     32-bit counter
 0x0014   ``UPD_CONFLATED``    32-bit counter
 0x0018   ``REC_SENT``         32-bit counter
@@ -272,6 +272,14 @@ address  register             contents
 =======  ===================  ==========================================
 
 Bits, access and reset values are given in the Tern-CFL interface, Registers.
+
+``LIST_DEPTH`` is held in ``u_regs.depth``, an 11-bit up/down counter of
+ungated flops in the ``clk`` domain, reset like the other counters and read
+through the ``STATUS`` read select into the read-data hold. It counts up on a
+WR write that finds its slot clean (``write_valid & !conflated``) and down on
+the ``rec_valid`` register, and both on one edge leave it unchanged. A bit
+toggles when every bit below it is 1 on the way up, or 0 on the way down, so
+no adder chain sets the counter's timing.
 
 Resets
 ------
@@ -330,40 +338,54 @@ accepted rate, and that update is in the same bank with probability 1/4, so
    r = 1 − r/4, r = 4/5 = 0.80 update per cycle
 
 before emit reads. Emit reads take only free banks until one has been refused
-on four edges, so they cost little. A cycle model of these rules with saturated
-uniform input and full credit gave the first two rows below. The workload run
-of the testbench measures the RTL over the same kind of traffic, and the
-project's reference model, which follows the rules as specified, gives 0.797
-update and 0.797 record per cycle.
+on four edges, so they cost little. The reference model holds a cycle model
+of these rules, edge by edge (``BankModel``). With saturated uniform input and
+full credit from an empty block it gives 0.797 update and 0.797 record per
+cycle, because the list then stays empty and every record takes the
+empty-list fast path, which reads no bank. The workload run of the testbench
+measures the RTL over the same kind of traffic.
 
-=====================================  ==========  ==========
-case (per cycle)                       updates     records
-=====================================  ==========  ==========
-four-entry read-ahead window           0.796       0.772
-emit from the list head only           0.785       0.565
-workload run (measured)                0.796       0.796
-backlog run (measured)                 0.763       0.742
-backlog run without the window         0.781       0.576
-=====================================  ==========  ==========
-
-Without the window the emit stalls behind the head's bank, and about 300
-slots stand in the list under full credit (review finding R4). The workload
-run cannot show this, because its list stays short and its record rate
-follows the update rate. The backlog run measures the emit itself. It makes
-all 1,024 slots dirty with ``EMIT_EN`` = 0, then sets ``EMIT_EN`` = 1 with
+The emit's own rate shows only while slots stand in the list, since every
+record then needs a bank read. The backlog run measures it. It makes all
+1,024 slots dirty with ``EMIT_EN`` = 0, then sets ``EMIT_EN`` = 1 with
 ``LIMIT`` = 255 and every credit returned on the edge of its record, under a
 saturated uniform stream. Records are counted over 2,048 edges in which more
 than 16 slots are owed at every edge, which is more than the update pipeline,
-the window and the record register hold, so the list is never empty. With
-the window at least 228 slots are owed throughout, over eight seeds.
+the window and the record register hold, so the list is never empty. The
+cycle model starts the same way (``tern_cfl_model.py --backlog``, with
+``--head-only`` for the emit without the window). Given the stream of a
+backlog run, it accepts every update and sends every record, of the same
+slot, on the same edge as the RTL, in each of eight seeds, up to the edge at
+which the run holds its input for its ``LIST_DEPTH`` reads (run I18). The
+backlog rows below are over seeds 1 to 8, whose streams differ between the
+model and the testbench.
 
-Over eight seeds of the stream the RTL gives 0.720 to 0.750 record per cycle
-(mean 0.736, standard deviation 0.010), and without the window 0.540 to 0.593
-(mean 0.565). The window was taken out by popping only when no entry waits
-for its read, so the head alone is read. The run fails below 0.70 record per
-cycle. That bound is 3.6 standard deviations under the mean with the window
-and 0.135 over the rate without it. The RTL is about 0.03 under the cycle
-model with the window, and the cause of that difference was not traced.
+=====================================  ==============  ==========================
+case (per cycle)                       updates         records
+=====================================  ==============  ==========================
+workload, cycle model                  0.797           0.797
+workload run (measured)                0.796           0.796
+backlog, cycle model                   0.761 to 0.780  0.728 to 0.757, mean 0.737
+backlog run (measured)                 0.751 to 0.783  0.729 to 0.750, mean 0.734
+backlog, head only, cycle model        0.775 to 0.791  0.549 to 0.586, mean 0.567
+backlog run, head only (measured)      0.767 to 0.795  0.539 to 0.587, mean 0.565
+=====================================  ==============  ==========================
+
+Without the window the emit stalls behind the head's bank, and a standing
+list is sent at about 0.57 record per cycle (review finding R4). The workload
+run cannot show this, because its list stays empty. The window was taken out
+by popping only when no entry waits for its read, so the head alone is read.
+With the window at least 236 slots are owed throughout the counted edges.
+
+The run fails below 0.70 record per cycle. Over 100 seeds the cycle model
+gives 0.720 to 0.761 with the window (mean 0.738, standard deviation 0.009)
+and at most 0.594 without it, so the bound is 4.2 standard deviations under
+the mean and 0.106 over the best rate of the head alone. Review finding R4
+gave 0.772 record per cycle with the window, from a cycle model outside the
+project. That model agrees with these rules for the head alone, and its
+window figures are reached only when the window makes more emit reads than its
+one write port and rule 2 of Bank arbitration allow (run I18), so the figure
+does not apply here.
 
 At ``SLOTS`` = 768 three banks give r = 1 − r/3, so r = 0.75 before any
 emit read, which misses the goal of 0.75 once emits take banks. ``SLOTS``
@@ -760,17 +782,13 @@ RTL, constraints, flow scripts and block settings stay as they are, so
 Depth counter
 ~~~~~~~~~~~~~
 
-``u_regs.depth`` is an 11-bit up/down counter of ungated scan flops in the
-``clk`` domain. It is reset synchronously by the ``clk`` domain's reset, like
-the other counters, and read through the ``STATUS`` read select into the
-read-data hold registers. It counts up on ``write_valid & !conflated``, which
-synthesis reduces to the WR stage's valid register and the list's flag
-register (``u_merge.wr_valid`` and ``u_list.flag``), and down on the
-``rec_valid`` register. A bit toggles when every bit below it is 1 on the
-way up, or 0 on the way down, so no adder chain sets the counter's timing.
-Written as ``depth + up − down``, the counter synthesized to a ripple of nine
-full adders that missed setup by 200 ps in the layout. Nothing on the update
-pipeline, the one-cycle merge loop, the list or the emit changes.
+The ECO builds the depth counter of Register port into the 1.1 layouts. Its
+increment, ``write_valid & !conflated``, synthesis reduces to the WR stage's
+valid register and the list's flag register (``u_merge.wr_valid`` and
+``u_list.flag``). Written as ``depth + up − down``, the counter synthesized to
+a ripple of nine full adders that missed setup by 200 ps in the layout, so its
+bits toggle instead. Nothing on the update pipeline, the one-cycle merge loop,
+the list or the emit changes.
 
 Patched copy and cones
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1075,5 +1093,6 @@ The RTL was frozen at commit ``95b25e0``, after the whole sign-off run had
 passed the testbench, coverage (100% of lines and branches), mutants,
 equivalence and crossings on it. From then on an RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
-Release 1.2 keeps that RTL and carries its change as a patch (Release 1.2:
-functional ECO ``list_depth``).
+Release 1.2 kept that RTL and carried ``LIST_DEPTH`` as a patch (Release 1.2:
+functional ECO ``list_depth``). The counter entered the RTL at commit
+``b8e74ea``, with no other change to the RTL, and the RTL is frozen there.

@@ -192,8 +192,9 @@ class BankModel:
     record leaves, at which rec_valid is high.
     """
 
-    def __init__(self, window=4, limit=255, return_delay=8, starve=4):
+    def __init__(self, window=4, limit=255, return_delay=8, starve=4, read_ahead=True):
         self.window_size = window
+        self.read_ahead = read_ahead
         self.limit = limit
         self.return_delay = return_delay
         self.starve = starve
@@ -241,7 +242,8 @@ class BankModel:
             self.outstanding -= 1
 
         # pop, readable on its own edge
-        if list_before and free_before and credit_before:
+        # without read-ahead only the head is read, so a pop waits for every read
+        if list_before and free_before and credit_before and (self.read_ahead or not waiting_before):
             index = self.order.popleft()
             self.window.append({"index": index, "read": None, "data": None, "wait": 0,
                                 "accept": self.first_accept.pop(index), "path": "list"})
@@ -325,18 +327,55 @@ def estimate_rates(cycles=20000, warmup=2000, seed=1, window=4):
             len(model.order))
 
 
+def estimate_backlog(seed=1, read_ahead=True, settle=64, edges=2048):
+    """Update and record rates of the backlog run, and the fewest slots owed.
+
+    Every slot starts in the list, in the run's order of banks 0, 1, 2, 3 in
+    turn, under a saturated uniform stream, and each credit comes back on the
+    edge after its record.
+    """
+    rng = random.Random(seed)
+    model = BankModel(limit=255, return_delay=1, read_ahead=read_ahead)
+    for i in range(SLOTS):
+        index = (i % BANKS) * ROWS + i // BANKS
+        model.dirty.add(index)
+        model.order.append(index)
+        model.first_accept[index] = 0
+        model.list_depth += 1
+
+    offer = rng.randrange(SLOTS)
+    least_owed = SLOTS
+    for edge in range(settle + edges):
+        if edge == settle:
+            start_updates, start_records = model.accepted, model.records
+        if model.step(offer):
+            offer = rng.randrange(SLOTS)
+        if edge >= settle:
+            least_owed = min(least_owed, len(model.order) + len(model.window))
+    return ((model.accepted - start_updates) / edges,
+            (model.records - start_records) / edges,
+            least_owed)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rates", action="store_true", help="estimate update and record rates")
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--window", type=int, default=4)
+    parser.add_argument("--backlog", action="store_true", help="estimate the rates of the backlog run")
+    parser.add_argument("--head-only", action="store_true", help="read only the head of the list")
     args = parser.parse_args()
     if args.rates:
         updates, records, backlog = estimate_rates(args.cycles, seed=args.seed, window=args.window)
         print(f"updates_per_cycle {updates:.3f}")
         print(f"records_per_cycle {records:.3f}")
         print(f"list_length {backlog}")
+    if args.backlog:
+        updates, records, owed = estimate_backlog(args.seed, read_ahead=not args.head_only)
+        print(f"backlog_updates_per_cycle {updates:.3f}")
+        print(f"backlog_records_per_cycle {records:.3f}")
+        print(f"least_owed {owed}")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ import make_vectors  # noqa: E402
 from tern_cfl_model import (  # noqa: E402
     ADDR_CONTROL, ADDR_CREDIT_ERRORS, ADDR_CREDIT_LIMIT, ADDR_INDEX_ERRORS, ADDR_REC_SENT,
     ADDR_STATUS, ADDR_UPD_ACCEPTED, ADDR_UPD_CONFLATED, COUNT_WORD, SLOTS, BankModel, TernCfl,
-    expand_tag, merge, pack, unpack,
+    estimate_backlog, expand_tag, merge, pack, unpack,
 )
 
 
@@ -218,6 +218,17 @@ def test_bank_model_one_bank_halves_rate():
     model = BankModel(limit=0)
     accepted = sum(model.step(17) for _ in range(4000))
     assert accepted / 4000 == pytest.approx(0.5, abs=0.01)
+
+
+def test_bank_model_backlog_rate_against_the_bound():
+    # the bound of the backlog run must pass the window and fail the head alone
+    window = [estimate_backlog(seed) for seed in range(1, 9)]
+    head_only = [estimate_backlog(seed, read_ahead=False) for seed in range(1, 9)]
+    assert min(records for _, records, _ in window) >= 0.70
+    assert sum(records for _, records, _ in window) / 8 == pytest.approx(0.737, abs=0.005)
+    assert max(records for _, records, _ in head_only) < 0.70
+    assert sum(records for _, records, _ in head_only) / 8 == pytest.approx(0.567, abs=0.005)
+    assert min(owed for _, _, owed in window + head_only) > 16
 
 
 class WatchedBankModel(BankModel):
