@@ -1,0 +1,59 @@
+#!/bin/sh
+set -eu
+
+release=${1:?usage: scripts/rebuild_release.sh 1.1|1.2}
+case $release in
+    1.1) commit=ce283b3 ;;
+    1.2) commit=4f2204f ;;
+    *) echo "rebuild_release.sh: no release $release" >&2; exit 2 ;;
+esac
+: "${FLOW_HOME:?rebuild_release.sh: FLOW_HOME must name the flow installation}"
+
+top=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+sums=$top/runs/release_$(echo "$release" | tr . _).sha256
+total=$(grep -vc '^#' "$sums" || true)
+if [ "${total:-0}" = 0 ]; then
+    echo "rebuild_release.sh: no sums in $sums" >&2
+    exit 2
+fi
+
+# fresh worktree at the release commit
+# A worktree left by an earlier run is removed with its build, so that
+# every file is built again from the commit.
+tree=$top/build/rebuild_$release
+if [ -e "$tree" ]; then
+    git -C "$top" worktree remove --force "$tree"
+fi
+git -C "$top" worktree add --force --detach "$tree" "$commit"
+
+# The release runs built at 8 threads, so these builds do as well. Variables
+# of a calling make are dropped because they would steer the builds.
+build() {
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BLOCK -u DESIGN -u REVISION -u BUILD_DIR -u START_NETLIST -u ECO \
+        make --no-print-directory -C "$tree" THREADS=8 "$@" || {
+        echo "rebuild $release: make $* failed"
+        exit 1
+    }
+}
+
+# signed-off layouts of both revisions
+build eco gds build/tern_cfl/7_eco.v
+build REVISION=revb BUILD_DIR=build/tern_cfl_revb eco gds build/tern_cfl_revb/7_eco.v
+
+# list_depth ECO layouts
+if [ "$release" = 1.2 ]; then
+    build ECO=list_depth BUILD_DIR=build/tern_cfl_list_depth eco-logic gds build/tern_cfl_list_depth/8_eco.v
+    build ECO=list_depth REVISION=revb BUILD_DIR=build/tern_cfl_revb_list_depth \
+        eco-logic gds build/tern_cfl_revb_list_depth/8_eco.v
+fi
+
+# comparison with the release run's sums
+report=$(cd "$tree" && grep -v '^#' "$sums" | sha256sum -c - || true)
+echo "$report"
+equal=$(echo "$report" | grep -c ': OK$' || true)
+if [ "$equal" -eq "$total" ]; then
+    echo "rebuild $release: $equal of $total files equal"
+    exit 0
+fi
+echo "rebuild $release: $((total - equal)) of $total files differ from $sums"
+exit 1
