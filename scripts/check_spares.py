@@ -33,6 +33,9 @@ ROLES = [
     Role("tiehi", "TIEHIx1_ASAP7_75t_R", None, (), None),
 ]
 ROLE = {role.name: role for role in ROLES}
+# Repair may size a spare flop within the chains' own kind, since the flop
+# is left free for the tree builder.
+FLOP_SIZES = ("SDFHx1_ASAP7_75t_L", "SDFHx2_ASAP7_75t_L", "SDFHx3_ASAP7_75t_L")
 KINDS = ["nand2", "nor2", "inv", "aoi22", "oai22", "xor2", "buf", "flop"]
 TIE_OUTPUTS = {"tielo": ("L", "lo"), "tiehi": ("H", "hi")}
 FLOP_PINS = {"D", "CLK", "SE", "SI"}
@@ -131,7 +134,7 @@ class Checker:
             self.fail("island", f"{island} not whole, without {', '.join(roles)}")
         for name, (island, role) in sorted(self.spares.items()):
             master = self.design.components[name].master
-            if master != ROLE[role].master:
+            if master != ROLE[role].master and not (role == "flop" and master in FLOP_SIZES):
                 self.fail("master", f"{name} is {master}, expected {ROLE[role].master}")
 
     # ties, clock and chain
