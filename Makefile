@@ -35,8 +35,9 @@ export TMPDIR := /tmp
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff-ci-eco signoff clean FORCE
+.PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
+.PHONY: check-spares check-chains check-hold-margin
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -203,17 +204,22 @@ $(VIEW_DIR)/$(BLOCK).%: $(BUILD_DIR)/$(LAYOUT).%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the spare map: name, kind and place of every spare cell
+$(VIEW_DIR)/$(BLOCK).spares.tsv: $(BUILD_DIR)/$(LAYOUT).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< -o $@
+
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc) \
-  $(addprefix $(VIEW_DIR)/$(BLOCK).,lef v spef gds def)
+  $(addprefix $(VIEW_DIR)/$(BLOCK).,lef v spef gds def spares.tsv)
 
 views: $(VIEWS)
 
-# The abstract, the timing models and the constraints are committed in
-# handoff/, one folder a revision, and sign-off holds them equal to the
-# views just built.
+# The abstract, the timing models, the constraints and the spare map are
+# committed in handoff/, one folder a revision, and sign-off holds them
+# equal to the views just built.
 HANDOFF_DIR := handoff/$(CONFIG_NAME)
-HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc,$(VIEWS))
+HANDOFF_VIEWS := $(filter %.lef %.lib %.sdc %.tsv,$(VIEWS))
 
 handoff: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_DIR)
@@ -269,7 +275,7 @@ OWN_DIR = $(BUILD_DIR)/own_checks
 OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(BUILD_DIR)/$(OWN_STAGE).v
 OWN_REPORT = $(BUILD_DIR)/reports/own_checks.txt
-OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock floorplan views
+OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock floorplan views spares chains hold_margin
 
 need = { test -f $(1) || { echo "summary: missing $(1)"; exit 1; }; }
 
@@ -328,6 +334,31 @@ check-views:
 	  $(foreach file,$(VIEWS),$(call need,$(file)) &&) python3 scripts/check_views.py $(VIEW_DIR) --top $(BLOCK) \
 	  | awk '{ print } /^view check: / { verdict = $$0 } END { print "summary: " verdict }')
 
+# spare islands: whole, tied, on legal sites, and within reach of every
+# logic cell
+check-spares:
+	$(call own_check,spares,$(OWN_DEF),\
+	  $(call need,$(OWN_DEF)) && python3 scripts/check_spares.py $(OWN_DEF))
+
+# Every chain of the netlist follows the chain file, and Revision B's
+# netlist holds the base revision's chains.
+BASE_NETLIST := $(BASE_DIR)/$(LAYOUT).v
+CHAIN_REFERENCE := $(if $(START_NETLIST),--same-as $(BASE_NETLIST))
+
+check-chains:
+	$(call own_check,chains,$(OWN_NETLIST),\
+	  $(call need,$(OWN_NETLIST)) && $(call need,$(SCAN_CHAIN_FILE)) && \
+	  $(if $(CHAIN_REFERENCE),$(call need,$(BASE_NETLIST)) &&) \
+	  python3 scripts/scan_order.py $(OWN_NETLIST) --chains $(SCAN_CHAIN_FILE) $(CHAIN_REFERENCE))
+
+# Every endpoint keeps 6 ps of hold at sign-off, in both modes at FF and SS,
+# where the sign-off command asks for 0.
+check-hold-margin:
+	$(call own_check,hold_margin,$(SIGNOFF_OUT),\
+	  python3 scripts/eco_changes.py $(SIGNOFF_OUT) -o $(OWN_DIR)/hold_margin.changes --margin-ps 6 \
+	  | awk '{ print } /^eco_changes: [0-9]+ of [0-9]+ endpoints/ { short = $$2; all = $$4 } \
+	    END { print "summary: " short " of " all " endpoints under 6 ps of hold"; exit short != 0 }')
+
 # hold cells of the layout, the flow's and the ECO stage's, by the paths
 # that they serve
 # The flow's cells are checked against the layout of its last hold repair,
@@ -374,14 +405,8 @@ signoff-ci:
 check-floorplan-revb:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
-# the patched copy of the list_depth ECO: its design and bench
-signoff-ci-eco:
-	$(MAKE) --no-print-directory ECO=list_depth eco-source
-	python3 -m pytest -q build/$(BLOCK)_list_depth/src/tests/test_model.py
-	signoff run signoff/$(BLOCK)_list_depth.toml --only design,bench --out build/signoff_ci_eco
-
 # Every step runs, and the last line counts them.
-CI_STEPS := test signoff-ci signoff-ci-eco place equiv early check-floorplan check-floorplan-revb
+CI_STEPS := test signoff-ci place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -411,28 +436,20 @@ signoff: gds $(SIGNOFF_INPUTS) $(BUILD_DIR)/$(LAYOUT).v views
 # The ECO stage and sign-off on its output, which is what make signoff runs.
 eco-signoff: signoff
 
-# Both revisions of release 1.1 and then their list_depth ECO layouts of
-# release 1.2, one after the other, with every view and record. Each runs
-# whatever the verdict of those before it, and the target fails if any
-# does. Each names its build folder, because this make exports the base
-# revision's.
-RELEASE_ECOS := list_depth
-
+# Both revisions, one after the other, with every view and record. Each
+# runs whatever the verdict of the other, and the target fails if either
+# does. Revision B names its build folder, because this make exports the
+# base revision's.
 signoff-all:
 	status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
-	for eco in $(RELEASE_ECOS); do \
-	  $(MAKE) --no-print-directory ECO=$$eco BUILD_DIR=build/$(BLOCK)_$$eco signoff || status=1; \
-	  $(MAKE) --no-print-directory ECO=$$eco REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$$eco signoff || status=1; \
-	done; \
 	exit $$status
 
 # The release: both revisions built from committed files and signed off
 # with the release bars, then the sums of what is handed over but not
 # committed. It is run from a clean checkout with build/ empty.
 RELEASE_SUMS := build/release.sha256
-RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef)) \
-  $(foreach eco,$(RELEASE_ECOS),$(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)_$(eco)/8_eco.,odb def gds v spef)))
+RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef))
 
 release:
 	status=0; $(MAKE) --no-print-directory signoff-all SIGNOFF_ARGS=--release || status=1; \

@@ -25,3 +25,7 @@ built = "build/tern_cfl/views/*.lib"
 [[rebuilt]]
 committed = "handoff/tern_cfl/*.sdc"
 built = "build/tern_cfl/views/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tern_cfl/*.spares.tsv"
+built = "build/tern_cfl/views/*.spares.tsv"

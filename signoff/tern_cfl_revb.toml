@@ -33,3 +33,7 @@ built = "build/tern_cfl_revb/views/*.lib"
 [[rebuilt]]
 committed = "handoff/tern_cfl_revb/*.sdc"
 built = "build/tern_cfl_revb/views/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tern_cfl_revb/*.spares.tsv"
+built = "build/tern_cfl_revb/views/*.spares.tsv"
