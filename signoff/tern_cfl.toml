@@ -29,3 +29,28 @@ built = "build/tern_cfl/views/*.sdc"
 [[rebuilt]]
 committed = "handoff/tern_cfl/*.spares.tsv"
 built = "build/tern_cfl/views/*.spares.tsv"
+
+# faults of the base layout alone
+# Spare check: islands on a lattice spaced for 30 um. The placement is made
+# again and the spare check run on it.
+[[fault]]
+name = "s1_spare_lattice_30um"
+patch = "tests/faults/s1_spare_lattice_30um.patch"
+build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make place THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-spares OWN_STAGE=3_place || { grep -m 3 '^FAIL reach' build/tern_cfl/own_checks/spares.log; exit 1; }"
+says = "FAIL reach"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/3_place.def"]
+
+# P12, hold repairs aimed at sign-off's 0 ps and their gap alone
+# The layout is rebuilt from the clock tree, timed by the sign-off command at
+# the final stage as for the ECO change list, and held to 6 ps.
+[[fault]]
+name = "p12_hold_margin_at_gap"
+patch = "tests/faults/p12_hold_margin_at_gap.patch"
+build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make final THREADS=2"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make eco-changes ECO_SIGNOFF_OUT=build/signoff_hold_margin > /dev/null && env -u REVISION -u BUILD_DIR -u START_NETLIST make check-hold-margin SIGNOFF_OUT=build/signoff_hold_margin || { grep '^summary' build/tern_cfl/own_checks/hold_margin.log; exit 1; }"
+says = "endpoints under 6 ps of hold"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/4_cts.odb", "build/tern_cfl/5_route.odb", "build/tern_cfl/6_final.odb",
+         "build/tern_cfl/6_final.def", "build/tern_cfl/6_final.spef"]

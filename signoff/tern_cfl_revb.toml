@@ -37,3 +37,15 @@ built = "build/tern_cfl_revb/views/*.sdc"
 [[rebuilt]]
 committed = "handoff/tern_cfl_revb/*.spares.tsv"
 built = "build/tern_cfl_revb/views/*.spares.tsv"
+
+# faults of Revision B alone
+# P9, the base revision's band in Revision B's outline. Revision B is placed
+# again from the base revision's scan netlist.
+[[fault]]
+name = "p9_revb_base_band"
+patch = "tests/faults/p9_revb_base_band.patch"
+command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make REVISION=revb BUILD_DIR=build/tern_cfl_revb place THREADS=2"
+says = "has no place on the lattice"
+needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
+         "build/tern_cfl/3_place.def", "build/tern_cfl/3_scan.v", "build/tern_cfl/reports/place.scan_chains.tsv",
+         "build/tern_cfl_revb/2_floorplan.odb", "build/tern_cfl_revb/3_place.odb", "build/tern_cfl_revb/3_place.def"]
