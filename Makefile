@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha256
 place: $(BUILD_DIR)/3_place.odb
 
 # clock trees and repair at both corners
-INPUTS_cts = $(BUILD_DIR)/3_place.odb $(SDC_FILES) $(STAGE_COMMON) $(CTS_FILES) $(PNR_FILES)
+INPUTS_cts = $(BUILD_DIR)/3_place.odb $(SDC_FILES) $(STAGE_COMMON) $(CTS_FILES) flow/lib/clock_gates.tcl $(PNR_FILES)
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(PNR) cts
 

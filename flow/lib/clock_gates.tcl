@@ -46,6 +46,9 @@ proc copy_clock_gates {patterns slice_bits least report} {
       dict lappend buses $bus [list $index $iterm]
     }
 
+    # The gate itself keeps the first slice, so that it stays in the netlist
+    # beside its copies.
+    set kept 0
     set bus_number 0
     foreach bus [lsort [dict keys $buses]] {
       set members [dict get $buses $bus]
@@ -57,19 +60,27 @@ proc copy_clock_gates {patterns slice_bits least report} {
       }
       foreach slice [lsort -integer [dict keys $slices]] {
         set pins [dict get $slices $slice]
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_s${slice}_$bus_number"]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        if {!$kept} {
+          set copy $gate
+          set kept 1
+        } else {
+          set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_s${slice}_$bus_number"]
+          foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $block "[$gated_net getName]_s${slice}_$bus_number"]
+          $net setSigType CLOCK
+          [$copy findITerm GCLK] connect $net
+          foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          incr copies
         }
-        set net [odb::dbNet_create $block "[$gated_net getName]_s${slice}_$bus_number"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
 
         set sum_x 0
         set sum_y 0
         foreach iterm $pins {
-          $iterm disconnect
-          $iterm connect $net
           lassign [[$iterm getInst] getLocation] x y
           incr sum_x $x
           incr sum_y $y
@@ -80,16 +91,8 @@ proc copy_clock_gates {patterns slice_bits least report} {
         $copy setPlacementStatus PLACED
         puts $channel [format "%s\t%s\t%s\t%d\t%d\t%.2f\t%.2f" [$gate getName] [$copy getName] $bus $slice \
           [llength $pins] [microns $x] [microns $y]]
-        incr copies
       }
       incr bus_number
-    }
-
-    # a gate left with no register goes
-    if {![llength [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-      puts $channel [format "%s\t-\t-\t-\t0\t-\t-" [$gate getName]]
-      odb::dbInst_destroy $gate
-      odb::dbNet_destroy $gated_net
     }
   }
   close $channel

@@ -143,13 +143,32 @@ proc hang_gate {gate net} {
   }
 }
 
+# slice of a gate: that of the first register found below it
+source flow/lib/clock_gates.tcl
+proc gate_slice {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
+        return [expr {[lindex [register_bus [$inst getName]] 1] / $::gate_copy_slice}]
+      }
+      if {[$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  error "clock: no register below [$gate getName]"
+}
+
 set slice_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {_s(\d+)_\d+$} [$inst getName] -> slice]} continue
   dict for {group patterns} $gate_copy_groups {
     foreach pattern $patterns {
-      if {[string match ${pattern}_s* [$inst getName]]} {
-        dict lappend slice_gates "$group $slice" $inst
+      if {[string match $pattern [$inst getName]] || [string match ${pattern}_s* [$inst getName]]} {
+        dict lappend slice_gates "$group [gate_slice $inst]" $inst
       }
     }
   }
