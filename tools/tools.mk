@@ -29,14 +29,17 @@ $(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb tools/write_netlist.tcl
 	  || { tail -20 $(BUILD_DIR)/reports/$*_netlist.log; exit 1; }
 
 # equivalence of a netlist with the RTL
-# The reference and the netlist copy lose scan_out, which the RTL ties low.
+# The reference and the netlist copy lose scan_out, which the RTL ties low,
+# and the netlist's copies of clock gates are merged back into their gates,
+# since eqcheck pairs no register across copies of a gate.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
 EQUIV_NETLIST ?= $(BUILD_DIR)/3_place.v
 EQUIV_DIR = $(BUILD_DIR)/eqcheck
 EQUIV_RESULT = $(EQUIV_DIR)/equivalent
 EQUIV_BUDGET_S ?= 1800
-INPUTS_eqcheck = $(EQUIV_NETLIST) $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/rtl.f $(RTL_FILES) tools/eqcheck.yaml tools/drop_outputs.py
+INPUTS_eqcheck = $(EQUIV_NETLIST) $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/rtl.f $(RTL_FILES) tools/eqcheck.yaml tools/drop_outputs.py \
+  tools/merge_gate_copies.py
 
 $(EQUIV_RESULT): $(STAMPS)/eqcheck.sha256
 	rm -rf $(EQUIV_DIR)
@@ -45,6 +48,7 @@ $(EQUIV_RESULT): $(STAMPS)/eqcheck.sha256
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(BLOCK) --port scan_out
+	python3 tools/merge_gate_copies.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD_DIR)/1_synth_stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(BLOCK)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
