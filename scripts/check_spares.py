@@ -99,7 +99,7 @@ def centre(box, units):
 
 
 class Checker:
-    def __init__(self, design, library, radius):
+    def __init__(self, design, library, radius, clock="clk"):
         self.design = design
         self.library = library
         self.radius = radius
@@ -108,6 +108,7 @@ class Checker:
         self.counts = {}
         self.pins = instance_pins(design)
         self.tree_built = "CLOCK" in design.net_uses.values()
+        self.clock = clock
         self.islands, self.strays = find_islands(design)
         self.spares = {cell.name: (island, role) for island, cells in self.islands.items()
                        for role, cell in cells.items()}
@@ -198,11 +199,14 @@ class Checker:
 
     # The clock is traced back through buffers and inverters to a block pin,
     # and a clock gate on the way marks a gated clock. Before the tree is
-    # built no net carries USE CLOCK, so that mark is asked for only once some
-    # net has it.
+    # built the flop takes the port's own net, which need not carry USE CLOCK,
+    # and the mark is asked for only on other nets and once some net has it.
     def clock_problem(self, net):
         if net is None:
             return "expected a clock"
+        driver = self.driver_of(net)
+        if driver is not None and driver[0] == "PIN" and driver[1] == self.clock:
+            return None
         if self.tree_built and self.design.net_uses.get(net) != "CLOCK":
             return "not a USE CLOCK net"
         for _ in range(64):
@@ -211,7 +215,7 @@ class Checker:
                 return "a net without a driver"
             instance, pin = driver
             if instance == "PIN":
-                return None
+                return None if pin == self.clock else f"traced to the block pin {pin}, not {self.clock}"
             master = self.design.components[instance].master
             if pin == "GCLK" or CLOCK_GATE_MASTER.match(master):
                 return f"gated by {instance}"
@@ -435,13 +439,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", help="LEF files (default: the kit's cell and macro LEFs)")
     parser.add_argument("--radius", type=float, default=RADIUS_UM, help="largest distance to a spare of each kind, um")
+    parser.add_argument("--clock", default="clk", help="the block pin of the spare flops' clock")
     args = parser.parse_args()
 
     try:
         design = read_def(args.def_file)
         library = read_lef(args.lef or lef_files())
         check_library(library)
-        checker = Checker(design, library, args.radius)
+        checker = Checker(design, library, args.radius, args.clock)
     except (LayoutError, OSError, ValueError, IndexError, UnicodeDecodeError) as error:
         print(f"FAIL could not check spares in {args.def_file}: {error}")
         print(f"summary: FAIL could not read the layout, {error}")

@@ -262,6 +262,16 @@ def test_flop_off_the_ungated_clock_fails(tmp_path, net, reason):
     assert f"FAIL flop: spare_i01_flop CLK is on {net}, {reason}" in failures(result)
 
 
+def test_flop_on_another_port_before_the_tree_fails(tmp_path):
+    layout = Layout(clock_tree=False)
+    layout.disconnect("spare_i01_flop", "CLK")
+    layout.connect("upd_valid", "spare_i01_flop", "CLK")
+    result = check(layout.write(tmp_path / "bad.def"))
+    assert result.returncode == 1
+    assert ("FAIL flop: spare_i01_flop CLK is on upd_valid, traced to the block pin upd_valid, not clk"
+            in failures(result))
+
+
 def test_flop_out_of_the_chain_fails(tmp_path):
     layout = Layout()
     layout.disconnect("spare_i00_flop", "SI")
