@@ -143,9 +143,10 @@ proc hang_gate {gate net} {
   }
 }
 
-# slice of a gate: that of the first register found below it
+# registers below a gate, through the tree's buffers
 source flow/lib/clock_gates.tcl
-proc gate_slice {gate} {
+proc gate_registers {gate} {
+  set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -153,33 +154,52 @@ proc gate_slice {gate} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
-        return [expr {[lindex [register_bus [$inst getName]] 1] / $::gate_copy_slice}]
-      }
-      if {[$inst findITerm Y] ne "NULL"} {
+        lappend registers [$inst getName]
+      } elseif {[$inst findITerm Y] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
-  error "clock: no register below [$gate getName]"
+  return $registers
 }
 
-set slice_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict for {group patterns} $gate_copy_groups {
+# A bus whose registers stand behind more than one gate was sliced, and its
+# gates take the slice of their registers. Gates of narrow buses alone stay
+# where the tree builder put them.
+set gate_buses {}
+set bus_gates {}
+dict for {group patterns} $gate_copy_groups {
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]] || [string match ${pattern}_s* [$inst getName]]} {
-        dict lappend slice_gates "$group [gate_slice $inst]" $inst
+        foreach register [gate_registers $inst] {
+          lassign [register_bus $register] bus index
+          dict set gate_buses $inst $bus $index
+          dict set bus_gates $bus $inst 1
+        }
+        dict set gate_group $inst $group
       }
     }
   }
 }
+set slice_gates {}
+dict for {inst buses} $gate_buses {
+  dict for {bus index} $buses {
+    if {[dict size [dict get $bus_gates $bus]] > 1} {
+      dict lappend slice_gates "[dict get $gate_group $inst] [expr {$index / $gate_copy_slice}]" $inst
+      break
+    }
+  }
+}
 set moved 0
+set shared_nets {}
 dict for {slice gates} $slice_gates {
   set counts {}
   foreach gate $gates {
     dict incr counts [[$gate findITerm CLK] getNet]
   }
   set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  lappend shared_nets $shared
   foreach gate $gates {
     if {[[$gate findITerm CLK] getNet] ne $shared} {
       hang_gate $gate $shared
@@ -187,4 +207,16 @@ dict for {slice gates} $slice_gates {
     }
   }
 }
-puts "clock: [dict size $slice_gates] slices of gate copies, $moved copies moved to their slice's leaf"
+# The leaves that took a slice's gates drive more than the tree builder
+# sized them for, so each takes the trunk's cell.
+set leaf_master [[ord::get_db] findMaster $leaf_cell]
+set sized 0
+foreach net [lsort -unique $shared_nets] {
+  set buffer [[net_driver $net] getInst]
+  if {[[$buffer getMaster] getName] ne $leaf_cell} {
+    $buffer swapMaster $leaf_master
+    incr sized
+  }
+}
+puts "clock: [dict size $slice_gates] slices of gate copies, $moved copies moved to their slice's leaf,\
+  $sized leaf buffers made $leaf_cell"
