@@ -37,7 +37,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
-.PHONY: check-spares check-chains check-hold-margin
+.PHONY: check-spares check-chains check-hold-margin spare-picture
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -238,6 +238,12 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/$$*.odb flow/lib/picture.tcl
 
 STAGE ?= 3_place
 picture: $(BUILD_DIR)/reports/$(STAGE).png
+
+# the spare islands over the macros and cells of the layout
+$(BUILD_DIR)/reports/spares.png: $(BUILD_DIR)/$(LAYOUT).def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< -o $@
+
+spare-picture: $(BUILD_DIR)/reports/spares.png
 
 # the README's picture, from the final layout
 doc/layout.png: $(BUILD_DIR)/reports/$(LAYOUT).png
