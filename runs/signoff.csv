@@ -1,40 +1,22 @@
 name,figure,value
-tern_cfl,bench_backlog_records_per_cycle,0.742
-tern_cfl,bench_backlog_updates_per_cycle,0.763
+tern_cfl,bench_backlog_records_per_cycle,0.734
+tern_cfl,bench_backlog_updates_per_cycle,0.766
 tern_cfl,bench_emit_latency_cycles,9
 tern_cfl,bench_records_per_cycle,0.796
 tern_cfl,bench_updates_per_cycle,0.796
-tern_cfl,cell_area_um2,5254.33
+tern_cfl,cell_area_um2,5331.29
 tern_cfl,core_area_um2,65325.2
 tern_cfl,die_area_um2,66443
 tern_cfl,excepted_endpoints,984
 tern_cfl,exceptions,17
-tern_cfl,hold_slack_ns,0.007956
+tern_cfl,hold_slack_ns,0.007985
 tern_cfl,max_delays_ns,5.9697
 tern_cfl,period_ns,0.9697
-tern_cfl,power_mw,137.927
-tern_cfl,setup_slack_ns,0.055135
-tern_cfl,synth_cells,22845
-tern_cfl,timed_endpoints,38870
-tern_cfl,wire_length_um,831838
-tern_cfl_list_depth,bench_backlog_records_per_cycle,0.734
-tern_cfl_list_depth,bench_backlog_updates_per_cycle,0.766
-tern_cfl_list_depth,bench_emit_latency_cycles,9
-tern_cfl_list_depth,bench_records_per_cycle,0.796
-tern_cfl_list_depth,bench_updates_per_cycle,0.796
-tern_cfl_list_depth,cell_area_um2,5266.62
-tern_cfl_list_depth,core_area_um2,65325.2
-tern_cfl_list_depth,die_area_um2,66443
-tern_cfl_list_depth,excepted_endpoints,984
-tern_cfl_list_depth,exceptions,17
-tern_cfl_list_depth,hold_slack_ns,0.007776
-tern_cfl_list_depth,max_delays_ns,5.9697
-tern_cfl_list_depth,period_ns,0.9697
-tern_cfl_list_depth,power_mw,137.975
-tern_cfl_list_depth,setup_slack_ns,0.054367
-tern_cfl_list_depth,synth_cells,22786
-tern_cfl_list_depth,timed_endpoints,38914
-tern_cfl_list_depth,wire_length_um,837241
+tern_cfl,power_mw,139.31
+tern_cfl,setup_slack_ns,0.045983
+tern_cfl,synth_cells,22786
+tern_cfl,timed_endpoints,39462
+tern_cfl,wire_length_um,837734
 tern_cfl_revb,bench_backlog_records_per_cycle,0.742
 tern_cfl_revb,bench_backlog_updates_per_cycle,0.763
 tern_cfl_revb,bench_emit_latency_cycles,9
@@ -53,21 +35,3 @@ tern_cfl_revb,setup_slack_ns,0.059324
 tern_cfl_revb,synth_cells,22845
 tern_cfl_revb,timed_endpoints,38870
 tern_cfl_revb,wire_length_um,807207
-tern_cfl_revb_list_depth,bench_backlog_records_per_cycle,0.734
-tern_cfl_revb_list_depth,bench_backlog_updates_per_cycle,0.766
-tern_cfl_revb_list_depth,bench_emit_latency_cycles,9
-tern_cfl_revb_list_depth,bench_records_per_cycle,0.796
-tern_cfl_revb_list_depth,bench_updates_per_cycle,0.796
-tern_cfl_revb_list_depth,cell_area_um2,5322.44
-tern_cfl_revb_list_depth,core_area_um2,59861.2
-tern_cfl_revb_list_depth,die_area_um2,60926.6
-tern_cfl_revb_list_depth,excepted_endpoints,984
-tern_cfl_revb_list_depth,exceptions,17
-tern_cfl_revb_list_depth,hold_slack_ns,0.007024
-tern_cfl_revb_list_depth,max_delays_ns,5.9697
-tern_cfl_revb_list_depth,period_ns,0.9697
-tern_cfl_revb_list_depth,power_mw,138.259
-tern_cfl_revb_list_depth,setup_slack_ns,0.058907
-tern_cfl_revb_list_depth,synth_cells,29812
-tern_cfl_revb_list_depth,timed_endpoints,38914
-tern_cfl_revb_list_depth,wire_length_um,812099
