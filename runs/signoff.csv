@@ -17,21 +17,21 @@ tern_cfl,setup_slack_ns,0.045983
 tern_cfl,synth_cells,22786
 tern_cfl,timed_endpoints,39462
 tern_cfl,wire_length_um,837734
-tern_cfl_revb,bench_backlog_records_per_cycle,0.742
-tern_cfl_revb,bench_backlog_updates_per_cycle,0.763
+tern_cfl_revb,bench_backlog_records_per_cycle,0.734
+tern_cfl_revb,bench_backlog_updates_per_cycle,0.766
 tern_cfl_revb,bench_emit_latency_cycles,9
 tern_cfl_revb,bench_records_per_cycle,0.796
 tern_cfl_revb,bench_updates_per_cycle,0.796
-tern_cfl_revb,cell_area_um2,5310.15
+tern_cfl_revb,cell_area_um2,5314.95
 tern_cfl_revb,core_area_um2,59861.2
 tern_cfl_revb,die_area_um2,60926.6
 tern_cfl_revb,excepted_endpoints,984
 tern_cfl_revb,exceptions,17
-tern_cfl_revb,hold_slack_ns,0.00696
+tern_cfl_revb,hold_slack_ns,0.00775
 tern_cfl_revb,max_delays_ns,5.9697
 tern_cfl_revb,period_ns,0.9697
-tern_cfl_revb,power_mw,138.216
-tern_cfl_revb,setup_slack_ns,0.059324
-tern_cfl_revb,synth_cells,22845
-tern_cfl_revb,timed_endpoints,38870
-tern_cfl_revb,wire_length_um,807207
+tern_cfl_revb,power_mw,139.052
+tern_cfl_revb,setup_slack_ns,0.06363
+tern_cfl_revb,synth_cells,22786
+tern_cfl_revb,timed_endpoints,39462
+tern_cfl_revb,wire_length_um,819670
