@@ -11,7 +11,10 @@ names begin with B are of Revision B. Runs H2 and H3 count the hold cells of
 the layouts by class, and run M1 compares each hold repair with sign-off;
 they are not runs of the flow. Runs T1 and T2 are trials of the
 list_depth ECO stage, S11 and B6 the sign-off of its layouts, and W1 the
-bench's backlog run.
+bench's backlog run. R7 rebuilt releases 1.1 and 1.2 at their commits, I17
+and I18 trace two items of run W1 in the bench and the model, C3 holds the
+trials of the 1.3 clock tree, P3 the logic checks of the 1.3 placement, and
+S12 and B7 the sign-off of the 1.3 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +406,66 @@ bench's backlog run.
      - 0
      - as S10, B5, S11 and B6
      - r6_release_1_2.rst
+   * - R7
+     - releases 1.1 and 1.2 rebuilt at their commits, sums compared
+     - as R4 and R6
+     - 0
+     - as R4 and R6
+     - 0
+     - not run
+     - as R4 and R6
+     - r7_rebuild_1_1_1_2.rst
+   * - I17
+     - bench's skipped clk edge traced (simulator and bench, no layout)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - i17_skipped_edge.rst
+   * - I18
+     - backlog rate against the cycle model (bench and model, no layout)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - i18_backlog_rate.rst
+   * - C3
+     - 1.3 trees and hold repair of the merge stages, trials to the final stage
+     - +45.9 to +64.7 (final stage)
+     - 0
+     - +6.9 to +8.2 (flow, FF)
+     - 0
+     - 0
+     - not recorded
+     - c3_merge_hold.rst
+   * - P3
+     - 1.3 base placement, sign-off's equiv, rtl and structure
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - p3_placement_logic.rst
+   * - S12
+     - 1.3 base, whole sign-off, FAIL on two faults that no longer fitted
+     - +46.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,331 (cells)
+     - s12_b7_relayout_signoff.rst
+   * - B7
+     - 1.3 Revision B, whole sign-off, PASS
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,315 (cells)
+     - s12_b7_relayout_signoff.rst
