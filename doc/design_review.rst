@@ -65,16 +65,23 @@ and is updated as the tests land.
        record per cycle and about 300 slots stand in the list.
      - medium
      - A four-entry read-ahead window pops in order and reads each slot when
-       its bank is free. A cycle model gives 0.796 update and 0.772 record per
-       cycle.
+       its bank is free. The rates are derived from the reference model's
+       cycle model (specification, Throughput).
      - Run ``test=workload``: 0.796 update and 0.796 record per cycle, goal
-       ``bench_updates_per_cycle``. Run ``test=backlog``: 0.742 record per
-       cycle with the list standing under full credit, against a bound of
-       0.70. Run ``test=bank_conflicts``: a list drains at one record per
-       edge, a single emit read waits at most 7 edges under a same-bank
-       stream, and a write between pop and read gives no second record.
-       Planted fault ``tests/faults/r4_no_window.patch`` (the head alone is
-       read) fails run ``test=backlog`` at 0.576 record per cycle.
+       ``bench_updates_per_cycle``. Run ``test=backlog``: 0.734 record per
+       cycle on the 1.3 RTL with the list standing under full credit (run
+       I18), against a bound of 0.70. The specification derives the bound
+       from the project's cycle model (``tern_cfl_model.py --backlog``),
+       which places it 4.2 standard deviations under the mean over 100 seeds
+       and 0.106 above the best seed of the head alone, and
+       ``tests/test_model.py`` holds it in eight seeds. The 0.772 record per
+       cycle first given for the window came from a cycle model outside the
+       project that breaks the specified rules (I18). Run
+       ``test=bank_conflicts``: a list drains at one record per edge, a
+       single emit read waits at most 7 edges under a same-bank stream, and
+       a write between pop and read gives no second record. Planted fault
+       ``tests/faults/r4_no_window.patch`` (the head alone is read) fails run
+       ``test=backlog``, at 0.571 record per cycle on the 1.3 RTL (run I17).
    * - R5
      - During a counter read ``rst_n`` falls while the acknowledge crosses and
        clears the read-data hold, so ``reg_ack`` rises with ``reg_rdata`` = 0
@@ -372,8 +379,9 @@ came back, and release 1.1 answers the first four.
      - medium
      - A run that bounds the record rate under full credit while slots
        stand in the list, the twelfth run of the testbench.
-     - Run ``test=backlog`` (0.742 record per cycle, bound 0.70). Planted
-       fault ``tests/faults/r4_no_window.patch`` fails it at 0.576.
+     - Run ``test=backlog`` (0.742 record per cycle on the 1.1 RTL in run W1,
+       0.734 on the 1.3 RTL in run I18, bound 0.70). Planted fault
+       ``tests/faults/r4_no_window.patch`` fails it (see R4).
    * - I10
      - The hold-buffer count did not finish on the signed-off layouts: it
        stopped on Revision B's "41 removed" buffers, and the base's shift
@@ -485,7 +493,9 @@ re-layout.
      - At the next re-layout the trial is dropped from the flow, and the
        derivation stays in the specification (Hold repair) and its measuring
        script.
-     - Open until the next re-layout.
+     - The trial left the clock script at commit ``5d6be2a``, in release
+       1.3. The lead of 0 stays derived in the specification (Hold repair)
+       and is measured by ``scripts/capture_paths.tcl``.
    * - I13
      - The functional hold class grew to 1,394 cells in the base, 1,171 of
        them on the merge stages' 512-bit registers (``rd_payload``,
@@ -496,20 +506,42 @@ re-layout.
      - medium
      - At the next re-layout the launch and capture arrivals of those stages
        are traced, and their gates balanced or shared.
-     - Open until the next re-layout.
+     - Run C3 traced it on the first 1.3 trees. The tree below a gate of
+       1,018 registers arrived up to 12 ps after its neighbour's, on top of
+       about 7 ps of derate over the 70 ps of clock path that the two did
+       not share, so every bit copied between stages with no logic between
+       missed the 8 ps repair margin. Release 1.3 fixes it at the clock tree
+       (specification, Release 1.3). Each 32-bit slice of a wide bus takes a
+       copy of its clock gate at the centre of its registers, in two groups
+       (the pipeline from the skid buffer to the write-back register, and
+       the emit window with the record register), and once the tree is
+       built the copies of a group's slice move to the leaf that most of
+       them share. Hold cells on the merge stages' registers (class ``m``
+       of ``make hold-buffers``): 11 in the base and
+       1 in Revision B, against 1,144 and 1,079 on the 1.2
+       layouts. Hold cells in all: 950 and
+       726, against 2,307 and 2,389 in release 1.2.
    * - I14
      - About 44 buffers come from a hold repair inside the router's setup
        repair, outside the delay-cell rule and the measured margins.
      - low
      - At the next re-layout that repair takes the same cell and margin as
        the other hold repairs.
-     - Open until the next re-layout.
+     - Release 1.3 repairs hold ahead of the setup repair as well as after
+       it, so the setup repair meets almost no hold miss. In a trial on
+       the base its own cells fell from 44 to 2 (``BUFx2`` on scan links),
+       and the signed-off layouts of both revisions hold none (run C3). The
+       repair itself is not turned off, so a later change of the flow can
+       bring such cells back.
    * - I15
      - ``scripts/hold_buffers.tcl`` has 871 lines, the largest script of the
        project, for a count by class.
      - low
      - Cut to the count and its classes.
-     - Open until the script's next change.
+     - The script has 514 lines, and gains class ``s`` (scan links into or
+       out of a spare flop) and class ``m`` (the merge stages' registers).
+       ``tests/test_hold_buffers.py`` builds a small layout with a cell of
+       each class and fails the count on nine bad inputs.
 
 Review of the ``list_depth`` ECO plan
 -------------------------------------
@@ -517,7 +549,10 @@ Review of the ``list_depth`` ECO plan
 The plan's section on release 1.2 was given, with the requirements and the
 rest of the plan, to a reviewer who had no part in it, to hunt faults of the
 ECO in ordinary operation, at limits and mode changes, and against the
-budgets.
+budgets. The last column gives the cover in release 1.2, whose release run
+R6 at commit ``4f2204f`` signed off both ECO layouts. The ``list_depth``
+ECO configurations and the faults planted for P4, P6 and P8 left the
+project in release 1.3, when the counter entered the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -539,10 +574,12 @@ budgets.
        ``except`` by ``make ECO=list_depth eco-frozen``. Fill and decap stay
        out, because ``frozen`` counts neither and fails on an except name
        that matches no change.
-     - ``frozen`` in both ECO sign-offs (runs S11 and B6). The stage's
+     - Release 1.2, run R6 at ``4f2204f``: ``frozen`` in both ECO
+       sign-offs (runs S11 and B6), the stage's
        ``reports/eco_logic.removed.tsv`` (176 cells in the base, 31 of them
-       listed) and the generated except files. Planted fault
-       ``p4_removed_gate_unlisted``, caught by ``frozen`` in both.
+       listed) and the generated except files, and planted fault
+       ``p4_removed_gate_unlisted``, caught by ``frozen`` in both. The
+       configurations and the fault left the project in release 1.3.
    * - P5
      - Copying the counter's fan-in cone back to registers rebuilds the push
        decision: a second 1,024-to-1 select of the dirty flags and a second
@@ -554,11 +591,13 @@ budgets.
        ``u_merge.wr_valid`` and ``u_list.flag``. The cones end at the 1.1
        registers of the same names, so no push logic is copied. The estimate
        of 60 to 100 cells is in the plan.
-     - The cone script, which fails on a register that only one netlist has.
-       ``equiv`` and ``rtl`` in sign-off. Goal ``cells_added`` at most 200
-       (138 in both revisions). No planted fault: bringing the push logic
-       back takes a change to the patch's RTL, and a patch of that patch was
-       not written.
+     - Release 1.2, run R6 at ``4f2204f``: the cone script, which fails on a
+       register that only one netlist has, ``equiv`` and ``rtl`` in
+       sign-off, and goal ``cells_added`` at most 200 (138 in both
+       revisions). No planted fault, because bringing the push logic back
+       takes a change to the patch's RTL, and a patch of that patch was not
+       written. The cone script stays with the functional ECO stage, and the
+       configurations left the project in release 1.3.
    * - P6
      - The new clock pins load an existing tree net, so its sinks arrive
        later and lose hold, and new loads on the push and ``rec_valid`` nets
@@ -570,13 +609,15 @@ budgets.
        has a buffer of its own. The stage holds every endpoint of every mode
        and corner to 6 ps of hold and 0 ps of setup, and fails if any is
        still short.
-     - The stage's repair over every endpoint (none short in either
-       revision). Sign-off hold at SS and FF. The own clock check (insertion
-       at most 350 ps, macro lead) and the own hold margin check (0 of
-       19,459 endpoints under 6 ps in runs S11 and B6). Planted fault
-       ``p6_far_clock_leaf`` in the base, caught by the clock check. In
-       Revision B no ungated leaf lies far enough from the counter to pass
-       350 ps, so it is not planted there.
+     - Release 1.2, run R6 at ``4f2204f``: the stage's repair over every
+       endpoint (none short in either revision), sign-off hold at SS and
+       FF, the own clock check (insertion at most 350 ps, macro lead) and
+       the own hold margin check (0 of 19,459 endpoints under 6 ps in runs
+       S11 and B6). Planted fault ``p6_far_clock_leaf`` in the base, caught
+       by the clock check. In Revision B no ungated leaf lay far enough from
+       the counter to pass 350 ps, so it was not planted there. The fault
+       left the project in release 1.3, where the hold margin check runs on
+       both revisions (P12).
    * - P7
      - The router moves neighbouring nets and clock wires whatever their
        wire type, so a bound on nets rerouted taken from the changed nets
@@ -586,10 +627,12 @@ budgets.
        ECO: 242 changed nets plus twice 45 neighbours, 332. Holding the
        untouched nets as special wires was not needed at this size and was
        not tried.
-     - Goal ``nets_rerouted`` at most 332 (293 in the base, 306 in Revision
-       B). No planted fault, because the sign-off command takes no fault on a
-       goal. ``tests/faults/p7_neighbours_rerouted.patch``, run by hand,
-       rerouted 2,353 nets and failed the goal (run T2).
+     - Release 1.2, run R6 at ``4f2204f``: goal ``nets_rerouted`` at most
+       332 (293 in the base, 306 in Revision B). No planted fault, because
+       the sign-off command takes no fault on a goal. The fault patch
+       ``p7_neighbours_rerouted``, run by hand, rerouted 2,353 nets and
+       failed the goal (run T2). The goal and the patch left the project in
+       release 1.3.
    * - P8
      - Choosing the scan link near the new flops in each revision can pick
        different links, since Revision B was placed again. The two netlists
@@ -599,7 +642,197 @@ budgets.
      - One link, in front of ``u_merge.select_write``, is named in the
        settings for both revisions. Revision B's ``files.synth`` is the base
        ECO layout's netlist.
-     - ``equiv`` of Revision B against the base ECO netlist. The own chain
-       order check, which traces both revisions' chains in their netlists
-       and compares them. Planted fault ``p8_revb_other_link`` in Revision
-       B, caught by that check.
+     - Release 1.2, run R6 at ``4f2204f``: ``equiv`` of Revision B against
+       the base ECO netlist, the own chain order check, which traces both
+       revisions' chains in their netlists and compares them, and planted
+       fault ``p8_revb_other_link`` in Revision B, caught by that check. The
+       fault left the project in release 1.3. The chain order check stays
+       among the own checks of both revisions and holds Revision B's chains
+       to the base's.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read again from the repository, without a run. Its release
+run R6 at commit ``4f2204f`` had given SIGNOFF PASS with the release bars on
+all four layouts. The review closes I9, whose backlog run catches R4's fault,
+and five findings came back. Release 1.3 answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I16
+     - The ECO hung the eleven depth flops on four existing ``clk`` leaves.
+       The 1.1 flops of those leaves then arrived up to 15.5 ps later in the
+       base, the port skew at ``upd_ready`` grew from 7.3 to 22.4 ps, and
+       the clock slew at ``u_regs.depth[6]`` reached 55.8 ps at TT against
+       a limit of 60 ps.
+     - medium
+     - In release 1.3 the counter is in the RTL and the tree is built with
+       it. A later fix takes spare flops that already sit on the tree
+       (I19).
+     - ``LIST_DEPTH`` has been in the RTL since commit ``b8e74ea``, so
+       synthesis and the tree builder place and balance the counter's flops
+       with the rest; the depth flops now arrive within the tree's spread.
+       Port skew in sign-off's ``clocks`` check is 35.6 ps in the base and
+       31.7 ps in Revision B at SS (runs S12 and B7), under the limit of
+       48.5 ps but not back near 1.1's 7.3 and 6.0 ps. The worst port
+       registers are now ``u_emit.rec_data``, whose gate copies hang on the
+       emit group's slice leaves, which end about 35 ps after the mean
+       (review finding I13, run C3). The spare flops stand on balanced
+       ungated leaves for later fixes.
+   * - I17
+     - With R4's fault applied and the ``LIST_DEPTH`` checks in the
+       testbench, the simulator lost one falling ``clk`` edge in 3 of 30
+       random seeds (run W1), and the cause was not found. A bench that can
+       drop an edge drops a record or an acceptance with it, so a real
+       defect could hide behind the simulator or be blamed on it.
+     - medium
+     - Trace it in release 1.3. A cause in the testbench is listed as a
+       bench miss, since the bench is held.
+     - Run I17. The testbench's ``tick(0)`` can return on a falling ``clk``
+       edge, and a scheduling fault of the sign-off simulator (Verilator
+       5.046) then erases that edge when the same process next waits for a
+       rising one. The cause lies in the testbench. It is a bench miss for
+       the next functional release, since the bench is held, and the
+       release notes list it.
+   * - I18
+     - The backlog run gave 0.734 to 0.742 record per cycle against 0.772
+       from the cycle model, and the difference was not traced. Either the
+       model behind the 0.70 bound leaves out a rule, or the RTL loses a
+       window slot on some refill.
+     - medium
+     - Trace it in release 1.3, and correct the model or record the RTL's
+       cause.
+     - Run I18. The 0.772 came from a cycle model outside the project that
+       breaks the specified rules. The project's cycle model
+       (``model/tern_cfl_model.py --backlog``) follows the RTL edge for edge.
+       The bound of 0.70 stays, 4.2 standard deviations under the model's
+       mean over 100 seeds, and ``tests/test_model.py`` holds it with the
+       window and sees it missed by the head alone.
+   * - I19
+     - Neither the 1.1 nor the 1.2 layouts carry spare cells. Any logic fix
+       after tapeout therefore changes the base layers and costs every
+       mask, as the 1.2 ECO did with 138 cells added and 31 removed.
+     - medium
+     - Spare islands in the 1.3 layouts of both revisions, with their map
+       in the hand-off.
+     - 67 islands of 13 cells (871 cells) in each revision (specification,
+       Release 1.3). The own check ``spares`` holds every island to its
+       cells, ties, clock, chain and fixed sites, and every logic cell to
+       25 um of a spare of each kind. Its tests fail it on bad layouts,
+       among them a missing cell, an untied input, a flop on a gated clock
+       and a logic cell 30 um from the nearest flop. Planted fault
+       ``tests/faults/s1_spare_lattice_30um.patch`` (a lattice spaced for
+       30 um) in the base, caught by the check of the placement in
+       sign-off's ``faults`` check (run S12). The spare map of each revision is in
+       ``handoff/``, held by sign-off's ``rebuilt`` check to the one that
+       the build writes.
+   * - I20
+     - The interface did not say at which ``clk`` edge a register access is
+       performed, although ``LIST_DEPTH`` and the counters are defined
+       against that edge and the testbench measures it.
+     - low
+     - The interface states the edge.
+     - The Tern-CFL interface, Register port, states the access edge and
+       what a read and a write see there.
+
+Review of the re-layout plan
+----------------------------
+
+The plan's section on release 1.3 was given, with the requirements, the rest
+of the plan, the earlier findings and the repository as it stood, to a
+reviewer who had no part in it, to hunt faults of the re-layout in ordinary
+operation, at limits and mode changes, and against the budgets. The reviewer
+stopped at four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P9
+     - The base band runs from 85.1 to 207.6 um, and the 25 um rule needs
+       islands above about 182.6 um. Revision B's band ends at 183.3 um
+       under the north slot macros, so islands kept at the base's places
+       land on the bank 0 and bank 1 macros. Clock leaf buffers by the
+       south macros and the south port buffers lie outside the band, so a
+       rule over every standard cell cannot hold.
+     - medium
+     - Revision B places the same islands on a lattice of its own over its
+       shorter band. The rule covers logic cells, with clock-tree cells,
+       port buffers, taps and fill left out, in both outlines.
+     - Revision B places the same 67 islands on a lattice of the same shape
+       over its own band, and the own check ``spares`` passes in both
+       revisions. Planted fault ``tests/faults/p9_revb_base_band.patch``
+       (the base band's top in Revision B) is caught by Revision B's
+       placement, which stops with "has no place on the lattice".
+   * - P10
+     - The lock holds the 1.3 testbench, which differs from the one at
+       ``ce283b3`` and ``4f2204f``, so ``make release`` at either release
+       commit ends with ``lock`` failing.
+     - medium
+     - Releases 1.1 and 1.2 are rebuilt at their commits and compared with
+       the sums of their release runs. Their verdicts stand in runs R4 and
+       R6.
+     - ``scripts/rebuild_release.sh`` rebuilds each release at its commit
+       and compares it with the sums of run R4 or R6. Run R7 found 10 of 10
+       and 20 of 20 files equal. The sign-off verdicts of both releases
+       stand in R4 and R6.
+   * - P11
+     - Once the counter is folded into the RTL, the first hunk of the
+       fast-path fault's patch no longer applies, so ``faults`` fails under
+       the release bars in both revisions. ``eco/list_depth.patch`` no
+       longer applies either, which breaks the ECO step of CI,
+       ``signoff-all`` and ``release``. The I13 trace cannot start from a
+       1.2 build at the fold commit.
+     - medium
+     - Each fault patch that no longer applies is made again at the fold
+       commit and seen caught. The ``list_depth`` build, configurations and
+       faults leave CI, ``signoff-all`` and ``release``. I13 is traced on
+       the first 1.3 trees or on a 1.2 build at its own commit.
+     - The patch of the WB rewrite fault
+       (``tests/faults/wb_fast_sets_flag.patch``) was made again on the
+       folded RTL, and each of the ten RTL faults fails its bench run
+       there. The ``list_depth`` build, configurations and faults left CI,
+       ``signoff-all`` and ``release``. I13 was traced on the first 1.3
+       trees (run C3).
+   * - P12
+     - The own check of 6 ps of hold at every endpoint ran only in the
+       ECO's make include. With the merge gates moved and about 40 spare
+       scan links added, an endpoint at +3 ps would pass sign-off, which
+       asks for 0 ps, while the integration notes still promise 6 ps. The
+       worst hold at FF in 1.2 is +7.8 ps in the base and +7.0 ps in
+       Revision B.
+     - medium
+     - The 6 ps check runs on the layouts of both revisions.
+     - The own check ``hold_margin`` requires at least 6 ps of hold at
+       every endpoint, in both modes at FF and SS, on both revisions.
+       Planted fault ``tests/faults/p12_hold_margin_at_gap.patch`` (hold
+       repair margins of 2.0 and 2.4 ps) in the base, which this check must
+       fail in sign-off's ``faults`` check.
+
+The reviewer also checked these parts and found them sound: the locked
+testbench against the patched copy's, byte for byte, the plan's estimate
+of about 520 spare cells (1.7% of the placed cells, under 0.1 point of
+utilization), utilization within one point, the cell ceiling, the die goals
+and IR drop, the sign-off notes on spares (inputs tied, dont_touch on gates
+rather than flops), the
+1,018-flop merge group within one chain, the hold class of the spare scan
+links, an order of the merge stages' branches in which each capture is no
+later than its launch, and macro lead, port skew and insertion as untouched
+by the merge tree. The reviewer did not check Revision B's share of merge
+hold cells, whether equivalence accepts the spare flops, which have no
+partner in the RTL, or whether ``structure`` reports the spares. Run P3
+passed equivalence, ``rtl`` and ``structure`` at placement with the spares
+and the gate copies.

@@ -7,11 +7,11 @@ These notes give what the chip needs to place, power, clock and test a copy.
 The ports and registers are described in the Tern-CFL interface, and the
 design and its derivations in the Tern-CFL specification.
 
-Release 1.2 delivers the ``list_depth`` layouts of both revisions, which
-add the read-only field ``LIST_DEPTH`` (``STATUS`` bits 26:16, the number of
-records owed) as an ECO on the 1.1 layouts. The outlines, pins, ports, port
-budgets, power grid and macro places are those of release 1.1, and only the
-register map, the hand-off views and scan chain 7 differ.
+Release 1.3 delivers both revisions built again from RTL that holds the
+read-only field ``LIST_DEPTH`` (``STATUS`` bits 26:16, the number of records
+owed), with islands of spare cells for metal-only fixes. The outlines, pins,
+ports, port budgets, power grid and macro places are those of releases 1.1
+and 1.2, and the register map is that of release 1.2.
 
 Outline and pins
 ----------------
@@ -64,16 +64,20 @@ ports               external delay     clock
 Every input is expected to be driven by a cell no stronger than
 ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
 
-Each revision is handed over with at least 6 ps of hold slack at every
-endpoint at SS and FF in both modes. The 6 ps is an allowance for hold lost
-between the block timed alone and the chip's flat timing of it, which
-differs in parasitics at the boundary, clock arrivals and derates. No run
-of this project has measured that loss, so the allowance is not a bound on
-it: the chip should time the block flat, with its SPEF, and set its own
-hold margin from that. The ECO stage of the block's flow lifts any endpoint
-that its sign-off finds under 6 ps. ``clk_reg`` is
-asynchronous to ``clk``. Both resets are asynchronous and are synchronized
-inside the block. A reset pulse must last at least four cycles of its clock.
+At sign-off every endpoint of both revisions keeps at least 6 ps of hold
+slack at SS and FF in both modes. The sign-off command asks for 0 ps, and
+the block's own check ``hold_margin`` holds every endpoint of each revision
+to 6 ps. The 6 ps is an allowance for hold lost between the block timed
+alone and the chip's flat timing of it, which differs in parasitics at the
+boundary, clock arrivals and derates. No run of this project has measured
+that loss, so the allowance is not a bound on it: the chip should time the
+block flat, with its SPEF, and set its own hold margin from that. The ECO
+stage of the block's flow lifts any endpoint that its sign-off finds under
+6 ps.
+
+``clk_reg`` is asynchronous to ``clk``. Both resets are asynchronous and are
+synchronized inside the block. A reset pulse must last at least four
+cycles of its clock.
 
 Power
 -----
@@ -93,14 +97,11 @@ budget for a rail must leave this block its 3%. Each slot macro is counted at
 Scan
 ----
 
-The block has eight scan chains of 1,031 or 1,032 flops, from
+The block has eight scan chains of 1,041 or 1,042 flops, from
 ``scan_in[i]`` to ``scan_out[i]``, stitched after placement through whole
-clock-gate groups in order of location. In the ``list_depth`` layouts of
-release 1.2 the eleven flops of ``u_regs.depth`` lie in chain 7, in front of
-``u_merge.select_write``, so chain 7 has 1,042 flops in both revisions, and
-the tester reads the chain file of the ECO stage,
-``reports/eco_logic.scan_chains.tsv`` of the base ECO build.
-Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
+clock-gate groups in order of location. The chains hold the spare flops
+(Spare cells), each in the chain of its place, and Revision B has the same
+chains as the base. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 10 ns. The scan flops (``SDFH``) have only an inverting output, so a chain
 inverts its data once per flop. The length and parity of every chain are
 written by the stitch to the chain file (``reports/place.scan_chains.tsv``)
@@ -122,12 +123,10 @@ Hand-off views
 --------------
 
 Each revision is delivered with the same set of views. The abstract, the
-timing models and the constraints are committed in ``handoff/tern_cfl`` and
-``handoff/tern_cfl_revb``, and sign-off holds them equal to the views that
-a build makes. Those of the release 1.2 ``list_depth`` layouts are in
-``handoff/tern_cfl_list_depth`` and ``handoff/tern_cfl_revb_list_depth``,
-and ``make ECO=list_depth views`` (with ``REVISION=revb`` for Revision B)
-writes all their views into the build folder of the same name. The layout, netlist and parasitics are built, not committed:
+timing models, the constraints and the spare map are committed in
+``handoff/tern_cfl`` and ``handoff/tern_cfl_revb``, and sign-off holds them
+equal to the views that a build makes. The layout, netlist and parasitics
+are built, not committed:
 ``make views`` writes all the views of the base outline into
 ``build/tern_cfl/views``, and ``make REVISION=revb views`` those of Revision B
 into ``build/tern_cfl_revb/views``. Both revisions have the same pins, pin
@@ -147,6 +146,7 @@ file                                 contents
 ``tern_cfl_fast.lib``
 ``tern_cfl_func.sdc``,               constraints of each mode, with the port delays as
 ``tern_cfl_shift.sdc``               the timer resolved them after the tree
+``tern_cfl.spares.tsv``              spare map, see Spare cells
 ===================================  ==================================================
 
 Each timing model is written in a session with only its corner loaded,
@@ -162,3 +162,51 @@ checks of ``make signoff``) holds the LEF's size and pins to the final DEF,
 each model's pins and clocks to the design, and the slow model's minimum
 period of ``clk`` to 969.7 ps, and it requires the clock-to-output delay to
 fall from the slow to the typical to the fast model.
+
+Spare cells
+-----------
+
+Both revisions carry 67 islands of spare cells, 871 cells in all, for a fix
+of the logic that changes metal and vias only. An island holds two each of
+``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of ``AOI22x1``, ``OAI22x1``,
+``XOR2x1`` and ``BUFx2``, one ``SDFHx1`` scan flop, and a ``TIELOx1`` and a
+``TIEHIx1`` that hold every spare input. The inputs of ``NAND2`` and
+``OAI22`` are tied high and all others low, the flop's ``D`` included.
+Every logic cell of the block (clock-tree cells, clock gates, port
+buffers, taps and fill aside) lies within 25 um (Manhattan) of a spare of
+each kind. The islands are fixed, and their gates, ties and tie nets are
+dont_touch, so that no later step of the flow has sized, moved or removed
+them.
+
+The spare flop is clocked by the ungated ``clk`` at a leaf that the tree
+balanced, its ``SE`` is on ``scan_en``, and it sits in the scan chain of its
+place. Its ``D`` stays tied low until a fix takes it. A fix that uses it
+keeps its scan link, so the chains and the tester's chain file stay as they
+are. Repair may have sized the flop to ``SDFHx2`` or ``SDFHx3``, which the
+map shows.
+
+The spare map of each revision is ``handoff/tern_cfl/tern_cfl.spares.tsv``
+or ``handoff/tern_cfl_revb/tern_cfl.spares.tsv``. ``scripts/spare_map.py``
+writes it from the revision's signed-off DEF, and its first line names the
+generator and the DEF. It has a line per spare cell, in island order.
+
+=============  ==================================================================
+column         contents
+=============  ==================================================================
+``name``       instance name, ``spare_iNN_`` and the role
+``island``     island name, ``spare_iNN``
+``kind``       role within the island (``nand2_0``, ``aoi22``, ``flop``, ``tielo``)
+``master``     cell master
+``x_um``       x of the cell's lower-left corner, um
+``y_um``       y of the cell's lower-left corner, um
+``orient``     orientation (``N`` or ``FS``, after the row)
+``pins``       each input with its tie net (``A=spare_i07_hi``), ``-`` for a tie
+=============  ==================================================================
+
+For a metal-only fix, the chip team picks the nearest island that holds the
+kinds needed, cuts the spare's inputs from the island's tie net and connects
+them to the fix's nets, and connects the spare's output. An input that the
+fix does not need can stay on its tie. Everything is routed on metal and
+vias only. A flop used as a register takes its clock and scan connections
+as they stand, and its ``QN`` output, which already drives the next scan
+input, is connected to the fix's load as well.

@@ -592,8 +592,8 @@ The next-pointer macros are clocked like the flops, because their read loop
 runs from macro to macro and their few inputs can take hold buffers.
 ``clk_reg`` has its own small tree from the south gap to the ``clk_reg`` flops
 below the north gap. ``scan_en`` has a buffer tree. The skid buffer's
-``upd_*`` capture registers may take a branch of their own off the tree or
-the trunk, which Hold repair sizes.
+``upd_*`` capture registers stay on the tree's own branch, at the lead of 0
+that Hold repair derives.
 
 Timing plan
 -----------
@@ -655,7 +655,8 @@ Scan and clock gating
 Synthesis keeps plain flops. After the floorplan a script swaps them for
 ``SDFH`` scan flops, whose output is inverted, and after the first global
 placement it stitches eight chains whose lengths differ by one flop at most.
-The design has 8,253 scan flops, so a chain holds 1,031 or 1,032. The
+The design has 8,331 scan flops, the 8,253 of release 1.1 with the 11 of
+the depth counter and the 67 spare flops, so a chain holds 1,041 or 1,042. The
 ``clk_reg`` flops lead one chain behind a lockup latch (``DLL``). No chain
 ends on a synchronizer's first stage, and a synchronizer's second stage
 follows its first. In mode ``shift`` both clocks run at 10 ns with
@@ -691,7 +692,8 @@ link, and the scan shift simulation runs every chain through.
 Clock gates are ``ICGx*`` cells behind ``cfl_clock_gate``, with the test
 enable on ``scan_en``. Every register group of 32 bits or more that has an
 enable is gated: the skid buffer entries, the pipeline registers, the window
-entries, the record registers and the counters.
+entries, the record registers and the counters. In the pipeline and the emit
+each 32-bit slice of a wide bus takes a copy of its gate (Release 1.3).
 
 Hold repair
 -----------
@@ -702,9 +704,11 @@ between this block timed alone and the chip's top: a loss that no run of
 this project has measured, and that the chip team sets against its own flat
 timing.
 
-Hold is repaired twice in the flow, after the clock tree on placement
-parasitics and on global routes, then the ECO stage lifts what sign-off
-still finds under 6 ps. Each repair aims at 6 ps plus the gap between its
+Hold is repaired at two stages of the flow, after the clock tree on
+placement parasitics and on global routes, each time ahead of the setup
+repair and again after it, and the ECO stage then lifts what sign-off still
+finds under 6 ps. The own check ``hold_margin`` holds every endpoint of both
+revisions to the 6 ps at sign-off, which itself asks for 0 ps. Each repair aims at 6 ps plus the gap between its
 own timing and sign-off's, measured endpoint by endpoint in both modes at
 FF and SS over the endpoints that the stage saw under 20 ps, and the margin
 covers 99% of them. The rest are left to the ECO stage. The gap was first
@@ -758,17 +762,15 @@ meet only with the delay cell, between 0.6 and 3.6 ps of shift, which is a
 lead on the mean of −1.3 to +1.7 ps in the base and −2.5 to +2.0 ps in
 Revision B. The lead is therefore set to 0, the middle of the common window.
 
-The clock script finds the capture registers from the ``upd_*`` inputs, and
-their clock gates (or the registers themselves where ungated) by tracing
-their clock pins. It tries a branch buffer at their centre on each net of
-the tree above them and up the trunk, and keeps the branch only where a tap
-comes nearer the lead than the tree's own branch. The taps give leads
-of −5.0 ps (``clk_core``) and +19.6 ps (``clk_trunk_north``) against −1.1 ps
-for the tree, so the registers stay on the tree. A branch at the 19.6 ps
-lead (run L1) left 2,553 hold cells at global route in the base against
-2,307 without it, and 10 ps less setup slack, because the cells moved from
-the inputs to the paths that the registers launch. The ``crd_*`` and output
-port registers stay at the mean.
+The capture registers take no branch of their own and stay on the tree's,
+and ``scripts/capture_paths.tcl`` measures their arrival against the mean
+and the hold of the paths on both of their sides. In the 1.1 base, branch
+buffers tapped from the nets above them gave leads of −5.0 ps
+(``clk_core``) and +19.6 ps (``clk_trunk_north``) against −1.1 ps for the
+tree's branch. A branch at the 19.6 ps lead (run L1) left 2,553 hold cells
+at global route in the base against 2,307 without it, and 10 ps less setup
+slack, because the cells moved from the inputs to the paths that the
+registers launch. The ``crd_*`` and output port registers stay at the mean.
 
 Release 1.2: functional ECO ``list_depth``
 ------------------------------------------
@@ -778,6 +780,12 @@ bits 26:16 of both revisions as a functional ECO on their signed-off 1.1
 layouts. The field is specified in the Tern-CFL interface, Registers. The 1.1
 RTL, constraints, flow scripts and block settings stay as they are, so
 ``make`` rebuilds the 1.1 layouts with the sums of the 1.1 release notes.
+
+This section describes release 1.2 as built at commit ``4f2204f`` (run R6),
+where the patch, the block settings, the sign-off configurations and the
+make targets that it names stand. From release 1.3 the counter is in the
+RTL, and of the ECO only the stage ``flow/lib/eco_logic.tcl`` and its
+scripts remain (Release 1.3).
 
 Depth counter
 ~~~~~~~~~~~~~
@@ -934,6 +942,189 @@ figure               goal     derivation                                      ba
 ``nets_rerouted``    ≤ 332    242 changed nets plus twice the 45 neighbours   287
                               moved in the trial
 ===================  =======  ==============================================  ==========
+
+Release 1.3: re-layout with ``LIST_DEPTH`` and spare cells
+----------------------------------------------------------
+
+Release 1.3 builds both revisions again from the RTL frozen at commit
+``b8e74ea``, which holds the depth counter of Register port, and places
+islands of spare cells in them, so that a fix of the logic after tapeout
+changes metal and vias only. The outlines, pins, macro places, power grid,
+clocks, constraints, limits and every target of release 1.2 stay as they
+are, and the testbench is held to that of release 1.2's patched copy.
+Synthesis builds the counter and the bits 26:16 select with the rest of the
+design, so the counter's flops sit on leaves that the tree balances, and the
+later arrival that the ECO brought to four leaves in release 1.2 (port skew
+7.3 to 22.4 ps) does not arise (review finding I16). The clock tree and the
+hold repair change for review findings I12 to I14.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island holds 13 cells on two adjacent rows.
+
+=====  ===============  =====  ============================================
+row    cell             count  inputs
+=====  ===============  =====  ============================================
+lower  ``NOR2x1``       2      low
+lower  ``INVx1``        2      low
+lower  ``AOI22x1``      1      low
+lower  ``TIELOx1``      1      none, drives the island's low tie net
+lower  ``SDFHx1``       1      ``D`` low, ``SE`` on ``scan_en``, ``CLK`` on
+                               ``clk``, ``SI`` in a chain
+upper  ``NAND2x1``      2      high
+upper  ``OAI22x1``      1      high
+upper  ``TIEHIx1``      1      none, drives the island's high tie net
+upper  ``XOR2x1``       1      low
+upper  ``BUFx2``        1      low
+=====  ===============  =====  ============================================
+
+The gates and ties are RVT, and the flop is LVT, the scan flop of the
+chains. An island is about 3 um wide, so a cell of each kind lies within
+1.5 um of its centre. An input left on its tie holds the value that lets a
+fix use part of a gate: a ``NAND2`` with one input high is an inverter, an
+``OAI22`` with one pair high a ``NOR2``, and an ``AOI22`` with one pair low a
+``NAND2``.
+
+Every logic cell must lie within 25 um (Manhattan) of a spare of each kind.
+Clock-tree cells, clock gates, port buffers, taps, fill and decap are not
+logic cells here. The islands stand on staggered lattices, whose rows
+alternate between a set of columns and the midpoints between them. With
+rows at most R apart and columns at most 2R apart, every point of the
+rectangle between the outer rows and columns lies within R (Manhattan) of a
+lattice point, because the Manhattan circles of radius R (squares turned by
+45 degrees) about (0, 0), (2R, 0) and (R, R) tile the plane. A rectangle of
+width w narrower than R takes one column, with rows at most 2R − w apart.
+R is 23 um, which keeps every logic cell within 25 um with the 1.5 um inside
+an island and a margin of 0.5 um.
+
+The band between the macro rows takes one lattice, from 1.6 um inside the
+core's west and east edges and between the macro halos. Across the band's
+221.7 um, 6 columns 44.3 um apart alternate with 5 midpoints. The base band
+is 122.5 um tall, and 7 rows are the least that stay within 23 um of each
+other over it. Revision B keeps 7 rows over its
+98.2 um band, closer together, because its start netlist already holds the
+base's islands and each of them must find a place on its lattice. Each gap
+between two macros of a row (the pin channels, the register-port gap in the
+north and the south gap) takes a lattice of its own from the core edge to
+the band, because the pin channels hold the repeaters of the macro pins and
+the north gap holds the register port. A gap's first row would stand at the
+band's edge, which the band's lattice already covers, so it is left out.
+
+===========================================  =====================  =======
+area                                         lattice                islands
+===========================================  =====================  =======
+band between the macro rows                  7 rows of 6 and 5      39
+pin channels, two in each macro row          1 column of 4          16
+register-port gap and south gap              4 rows of 2 and 1      12
+total                                                               67
+===========================================  =====================  =======
+
+Each revision thus holds 67 islands and 871 spare cells. The plan first
+estimated about 40 islands and 500 cells over the band and the register-port
+area, and the channels make the difference.
+
+The islands are inserted after global placement and before the scan stitch.
+Each goes to the pair of rows and the site nearest its lattice point at
+which both rows are free of fixed cells, and is fixed there. A cell is named
+``spare_iNN_`` with its role (``nand2_0``, ``flop``, ``tielo``), and the
+tie nets ``spare_iNN_lo`` and ``spare_iNN_hi``. The gates, ties and tie nets
+are dont_touch, so that repair neither sizes nor removes them. The flop is
+left free, and repair may size it within ``SDFHx1`` to ``SDFHx3``. It is
+connected to the ``clk`` port before the clock tree, so that the tree
+builder takes it as an ungated sink, and the stitch takes it into the chain
+of its place as an ungated flop. Test therefore covers it, and a fix that
+uses it keeps its scan link. Revision B finds the islands in the base's
+scan netlist and places them on its own lattice, and placement stops if an
+island has no place on it.
+
+Equivalence compares the functional mode, in which no spare reaches an
+output. Equivalence, ``rtl`` and ``structure`` passed at placement with the
+spares and the clock gate copies below (run P3).
+
+The own check ``spares`` reads the layout's DEF in both revisions. It holds
+each island to its 13 cells and their masters, every spare input to its
+tie net, the flop to the ungated ``clk`` and a chain, and every cell to a
+fixed legal site clear of the macros and their halo. It measures the
+distance from the centre of every logic cell to the nearest spare of each
+of the eight kinds. The spare map that the hand-off carries is described in
+the Tern-CFL integration notes. ``make hold-buffers`` counts the hold cells
+on the spare flops' scan links in class ``s``.
+
+Clock gate copies
+~~~~~~~~~~~~~~~~~
+
+From the skid buffer to the write-back register the pipeline moves each
+512-bit word from stage to stage behind a clock gate per stage, and many
+bits pass with no logic between. On the first 1.3 trees, the branch below a
+gate of 1,018 registers arrived up to 12 ps after its neighbour's, on top of
+about 7 ps of derate over the 70 ps of clock path that the two did not share
+(run C3). Every bit copied between those stages with no logic between then
+missed the 8 ps repair margin and took a delay cell. The 1.2 base carried
+1,144 of them on the merge stages' registers (review finding I13).
+
+The fix is made at the clock tree. At placement in the base revision, the
+gates of two groups are copied by bit slice. Each 32-bit slice of a bus of 8
+or more registers behind such a gate takes a copy of the gate, placed at the
+centre of the slice's registers and connected to the gate's clock, enable
+and test enable.
+
+==========  ========================================================
+group       gates copied
+==========  ========================================================
+pipeline    skid buffer entries, IS and merge stages up to WB
+emit        window entries and the record register
+==========  ========================================================
+
+The registers of narrower buses stay on their gate, and a gate left with no
+register is removed. Once the tree is built, the clock script moves the
+copies of each group's slice to the leaf net that most of them share and
+removes the tree buffers that then drive nothing. The clock paths of a bit's
+launch and capture registers therefore part only at their gates. Revision B
+finds the copies in its start netlist, and equivalence pairs registers
+across copies of one gate. The target is at most 200 hold cells on the
+merge stages' registers (class ``m`` of ``make hold-buffers``) and at most
+1,500 in each revision.
+
+Hold repair order
+~~~~~~~~~~~~~~~~~
+
+After the clock tree and on global routes, hold is repaired with the delay
+cell at the stage's margin ahead of the setup repair as well as after it.
+The setup repair mends every hold miss that it meets, with buffers and a
+margin of its own, outside the delay-cell rule and the measured margins
+(review finding I14). With hold repaired first it meets almost none. In a
+trial on the base its own cells fell from 44 (9 after the tree and 35 on
+global routes) to 2, both ``BUFx2`` cells on scan links, and the signed-off
+layouts of both revisions hold none (run C3). The repair after setup stays
+for what the setup repair disturbs.
+
+Update capture branch
+~~~~~~~~~~~~~~~~~~~~~
+
+The trial of a branch of its own for the update capture registers left the
+clock script at commit ``5d6be2a`` (review finding I12). The lead of 0
+stays derived under Hold repair and is measured by
+``scripts/capture_paths.tcl``.
+
+Functional ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The functional ECO stage (``flow/lib/eco_logic.tcl``, with
+``scripts/eco_cones.py`` and ``scripts/patched_design.py``) stays in the
+flow library for the next functional ECO, which brings its own patch,
+settings and sign-off configurations (``eco/NAME.mk``, ``make ECO=NAME``).
+It last ran in the release run R6 at commit ``4f2204f``. The ``list_depth``
+ECO build, its block settings, sign-off configurations, faults and hand-off
+views left the project, because ``eco/list_depth.patch`` no longer applies
+to the RTL that holds the counter, so ``make ci``, ``signoff-all`` and
+``release`` take the two revisions alone (review finding P11).
+
+The layouts of releases 1.1 and 1.2 are rebuilt at their release commits,
+``ce283b3`` and ``4f2204f``, by ``scripts/rebuild_release.sh``, and compared
+with the sums of their release runs R4 and R6 (run R7). Their sign-off
+verdicts stand in R4 and R6, because the lock now holds the 1.3 testbench
+(review finding P10).
 
 Protocol models
 ---------------
