@@ -42,12 +42,12 @@ says = "FAIL reach"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
          "build/tern_cfl/3_place.def"]
 
-# P12, hold repairs aimed at sign-off's 0 ps and their gap alone
+# P12, hold repairs aimed at sign-off's 0 ps with the smallest delay cell
 # The layout is rebuilt from the clock tree, timed by the sign-off command at
 # the final stage as for the ECO change list, and held to 6 ps.
 [[fault]]
-name = "p12_hold_margin_at_gap"
-patch = "tests/faults/p12_hold_margin_at_gap.patch"
+name = "p12_hold_repair_at_zero"
+patch = "tests/faults/p12_hold_repair_at_zero.patch"
 build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make final THREADS=2"
 command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make eco-changes ECO_SIGNOFF_OUT=build/signoff_hold_margin > /dev/null && env -u REVISION -u BUILD_DIR -u START_NETLIST make check-hold-margin SIGNOFF_OUT=build/signoff_hold_margin || { echo 'hold margin check failed:'; grep '^summary' build/tern_cfl/own_checks/hold_margin.log; exit 1; }"
 says = "hold margin check failed"
