@@ -818,9 +818,14 @@ stopped at four findings.
      - The 6 ps check runs on the layouts of both revisions.
      - The own check ``hold_margin`` requires at least 6 ps of hold at
        every endpoint, in both modes at FF and SS, on both revisions.
-       Planted fault ``tests/faults/p12_hold_margin_at_gap.patch`` (hold
-       repair margins of 2.0 and 2.4 ps) in the base, which this check must
-       fail in sign-off's ``faults`` check.
+       Planted fault ``tests/faults/p12_hold_repair_at_zero.patch`` (hold
+       repairs aimed at 0 ps with the smallest delay cell) in the base. In
+       a trial with it, sign-off's ``slack`` passed with +3.6 ps of hold
+       and this check found 25 of 19,733 endpoints under 6 ps, which is the
+       failing case. A first
+       fault, with repair margins of 2.0 and 2.4 ps, left no endpoint under
+       6 ps, because each delay cell added lifts a path far past either
+       margin (run S12 and a trial after it).
 
 The reviewer also checked these parts and found them sound: the locked
 testbench against the patched copy's, byte for byte, the plan's estimate
