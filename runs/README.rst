@@ -14,7 +14,7 @@ list_depth ECO stage, S11 and B6 the sign-off of its layouts, and W1 the
 bench's backlog run. R7 rebuilt releases 1.1 and 1.2 at their commits, I17
 and I18 trace two items of run W1 in the bench and the model, C3 holds the
 trials of the 1.3 clock tree, P3 the logic checks of the 1.3 placement, and
-S12 and B7 the sign-off of the 1.3 layouts.
+S12 and B7 the sign-off of the 1.3 layouts, and R8 the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +469,12 @@ S12 and B7 the sign-off of the 1.3 layouts.
      - 0
      - 5,315 (cells)
      - s12_b7_relayout_signoff.rst
+   * - R8
+     - release 1.3 run, PASS for both revisions
+     - +46.0, +63.6
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S12 and B7
+     - r8_release_1_3.rst

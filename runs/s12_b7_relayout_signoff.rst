@@ -1,5 +1,5 @@
 S12 and B7: sign-off of the 1.3 layouts
-======================================
+=======================================
 
 Both were ``make signoff SIGNOFF_ARGS=--record`` (with ``REVISION=revb`` for
 B7) on commit ``911565d``, at 8 threads, with the layouts built by the flow
