@@ -49,7 +49,7 @@ STAGE_COMMON := flow/lib/setup.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl \
 CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
 FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
-ECO_FILES := flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl
+ECO_FILES := flow/lib/eco.tcl flow/lib/layout_sum.tcl flow/$(BLOCK)/eco.tcl
 # A functional ECO's stage and settings serve its own build alone.
 ECO_LOGIC_FILES := flow/lib/eco_logic.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
 PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) $(ECO_LOGIC_FILES) flow/lib/report%.tcl \
@@ -154,12 +154,13 @@ eco: $(BUILD_DIR)/7_eco.odb $(ECO_WIRES)
 
 # The change list comes from the sign-off command's timing of the final
 # stage's layout. The command fails while an endpoint misses its margin,
-# which is what the list is for, so its verdict is left to the script.
+# which is what the list is for, so its verdict is left to the script. The
+# list names the sum of the final database, from which the ECO stage starts.
 ECO_SIGNOFF_OUT = build/signoff_pre/$(CONFIG_NAME)
 eco-changes: $(BUILD_DIR)/6_final.def
 	$(MAKE) --no-print-directory gds LAYOUT=6_final
 	$(SIGNOFF_ENV) signoff run $(CONFIG) -D layout=6_final --only timing --out $(ECO_SIGNOFF_OUT) > /dev/null || true
-	python3 scripts/eco_changes.py $(ECO_SIGNOFF_OUT) -o $(ECO_CHANGES) --margin-ps 6
+	python3 scripts/eco_changes.py $(ECO_SIGNOFF_OUT) -o $(ECO_CHANGES) --margin-ps 6 --layout $(BUILD_DIR)/6_final.odb
 	@cat $(ECO_CHANGES)
 
 # the layout that is signed off and handed over

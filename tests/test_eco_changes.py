@@ -1,3 +1,4 @@
+import hashlib
 import json
 import subprocess
 import sys
@@ -139,3 +140,21 @@ def test_unparsed_report_fails(tmp_path):
     result = run(run_dir, tmp_path / "block.changes")
     assert result.returncode == 1
     assert "report.json" in result.stdout
+
+
+def test_list_names_the_sum_of_its_layout(tmp_path):
+    layout = tmp_path / "6_final.odb"
+    layout.write_bytes(b"final layout\n")
+    output = tmp_path / "block.changes"
+    result = run(make_run(tmp_path / "run"), output, "--layout", str(layout))
+    assert result.returncode == 0, result.stdout
+    digest = hashlib.sha256(b"final layout\n").hexdigest()
+    assert f"# start layout {layout} sha256 {digest}\n" in output.read_text()
+
+
+def test_missing_layout_fails(tmp_path):
+    output = tmp_path / "block.changes"
+    result = run(make_run(tmp_path / "run"), output, "--layout", str(tmp_path / "6_final.odb"))
+    assert result.returncode == 1
+    assert "6_final.odb" in result.stdout
+    assert not output.exists()
