@@ -50,8 +50,9 @@ CTS_FILES := flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_FILES := flow/lib/route.tcl flow/$(BLOCK)/route.tcl
 FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
 ECO_FILES := flow/lib/eco.tcl flow/lib/layout_sum.tcl flow/$(BLOCK)/eco.tcl
-# A functional ECO's stage and settings serve its own build alone.
-ECO_LOGIC_FILES := flow/lib/eco_logic.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
+# A functional or spare-cell ECO's stage and settings serve its own build
+# alone.
+ECO_LOGIC_FILES := flow/lib/eco_logic.tcl flow/lib/spare_eco.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
 PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) $(ECO_LOGIC_FILES) flow/lib/report%.tcl \
   flow/lib/picture.tcl flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
@@ -143,12 +144,14 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha256
 $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/reports/eco.nets: $(BUILD_DIR)/7_eco.odb
 	@test -f $@
 
+ifeq ($(ECO),)
 ECO_WIRES = $(BUILD_DIR)/reports/eco.wires.txt
 $(ECO_WIRES): $(BUILD_DIR)/6_final.def $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/reports/eco.nets scripts/def_wires.py
 	python3 scripts/def_wires.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/7_eco.def \
 	  --allowed $(BUILD_DIR)/reports/eco.nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
+endif
 
 eco: $(BUILD_DIR)/7_eco.odb $(ECO_WIRES)
 

@@ -1,0 +1,94 @@
+# metal-only ECO credit_err (release 1.4)
+# The patch is applied to a copy of the sources in the base ECO's build
+# folder, and that copy is synthesized with the project's synthesis script,
+# for sign-off's equivalence check. Each revision then connects spare cells
+# of its 1.3 layout (7_eco) to build the change (8_eco): no cell is added,
+# removed, resized or moved, and only metal and via layers change. The 1.3
+# sources, flow and layouts stay as they are.
+CREDIT_ERR_DIR := build/$(BLOCK)_credit_err
+CREDIT_ERR_SRC := $(CREDIT_ERR_DIR)/src
+CREDIT_ERR_SYNTH := $(CREDIT_ERR_DIR)/synth
+CREDIT_ERR_PATCH := eco/credit_err.patch
+CREDIT_ERR_COPIED := rtl tb model models tests
+
+# patched copy
+CREDIT_ERR_SOURCES := $(CREDIT_ERR_PATCH) design.json $(sort $(shell find $(CREDIT_ERR_COPIED) -type f -not -path '*/__pycache__/*'))
+
+$(CREDIT_ERR_DIR)/stamps/source.sha256: $(CREDIT_ERR_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CREDIT_ERR_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CREDIT_ERR_SRC)/design.json: $(CREDIT_ERR_DIR)/stamps/source.sha256 scripts/patched_design.py
+	rm -rf $(CREDIT_ERR_SRC).new
+	mkdir -p $(CREDIT_ERR_SRC).new
+	cp -r $(CREDIT_ERR_COPIED) $(CREDIT_ERR_SRC).new/
+	patch -p1 -s --no-backup-if-mismatch -d $(CREDIT_ERR_SRC).new < $(CREDIT_ERR_PATCH)
+	python3 scripts/patched_design.py design.json $(CREDIT_ERR_SRC) --folders $(CREDIT_ERR_COPIED) > $(CREDIT_ERR_SRC).new/design.json
+	rm -rf $(CREDIT_ERR_SRC)
+	mv $(CREDIT_ERR_SRC).new $(CREDIT_ERR_SRC)
+
+eco-source: $(CREDIT_ERR_SRC)/design.json
+
+# The copy is synthesized by the base flow's rule, which redoes it only when
+# the content of its inputs changes.
+$(CREDIT_ERR_SYNTH)/1_synth.v: $(CREDIT_ERR_SRC)/design.json FORCE
+	env -u START_NETLIST $(MAKE) --no-print-directory ECO= REVISION=base DESIGN=$(CREDIT_ERR_SRC)/design.json \
+	  BUILD_DIR=$(CREDIT_ERR_SYNTH) synth
+
+eco-synth: $(CREDIT_ERR_SYNTH)/1_synth.v
+
+# the revision's 1.3 layout
+# ECO_START_READY = 1 takes it as it stands, for a copy of the project that
+# holds only the built files that the ECO stage reads.
+ifeq ($(ECO_START_READY),1)
+$(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef $(ECO_START_DIR)/7_eco.def:
+	@test -f $@
+else
+$(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef $(ECO_START_DIR)/7_eco.def &: FORCE
+	$(MAKE) --no-print-directory ECO= REVISION=$(REVISION) BUILD_DIR=$(ECO_START_DIR) eco
+endif
+
+# ECO stage
+# The stage stops unless its start database is release 1.3's.
+INPUTS_spare_eco = $(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef flow/lib/spare_eco.tcl \
+  flow/$(BLOCK)/$(ECO).tcl flow/lib/extract.tcl $(SDC_FILES) $(STAGE_COMMON) $(ROUTE_FILES) $(ROUTE_HOOKS) \
+  $(PNR_FILES) $(wildcard tools/final_timing.tcl)
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/spare_eco.sha256
+	ECO_NAME=$(ECO) ECO_START=$(ECO_START_DIR) $(PNR) spare_eco
+
+$(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/reports/eco.nets \
+  $(BUILD_DIR)/reports/$(ECO).spares.tsv $(BUILD_DIR)/reports/$(ECO).nets.tsv: $(BUILD_DIR)/8_eco.odb
+	@test -f $@
+
+eco-spares: $(BUILD_DIR)/8_eco.odb
+
+# Only the touched nets' wires may differ from the start layout's.
+ECO_WIRES = $(BUILD_DIR)/reports/eco.wires.txt
+$(ECO_WIRES): $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/reports/eco.nets scripts/def_wires.py
+	python3 scripts/def_wires.py $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def \
+	  --allowed $(BUILD_DIR)/reports/eco.nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# checks of the ECO layout
+# The chains are the start layout's: the spare flop keeps its scan link. The
+# grid's feed points are generated from the ECO layout's DEF, whose grid is
+# the start layout's.
+SCAN_CHAIN_FILE := $(ECO_START_DIR)/reports/place.scan_chains.tsv
+ifneq ($(REVISION),base)
+SCAN_CHAIN_FILE := $(BASE_DIR)/reports/place.scan_chains.tsv
+endif
+SIGNOFF_INPUTS := $(ECO_WIRES) $(POWER_SOURCES)
+
+# hold cells of the ECO layout: the flow's, as in the start layout's last
+# hold repair, and the 1.3 ECO stage's, as its report lists them. The spare
+# ECO adds none.
+HOLD_REPAIRED_DEF = $(ECO_START_DIR)/5_1_grt.def
+HOLD_ECO_REPORT = $(ECO_START_DIR)/reports/eco.rpt
+
+# Revision B's chains are the base ECO layout's.
+BASE_NETLIST := build/$(BLOCK)_$(ECO)/$(LAYOUT).v
+
+.PHONY: eco-source eco-synth eco-spares
+CHAIN_REFERENCE := $(if $(filter-out base,$(REVISION)),--same-as $(BASE_NETLIST))
