@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare islands of a placed DEF to their contents, ties, places and reach."""
+"""Hold the spare islands of a placed DEF to their contents, ties, places and reach, or, with the
+list of an ECO's used spares, the free spares of an ECO layout."""
 
 import argparse
 import re
@@ -13,8 +14,12 @@ from deflib import LayoutError, instance_pins, read_def, read_lef  # noqa: E402
 
 RADIUS_UM = 25.0
 LISTED_FAR_CELLS = 100
+# the ECO stage's list of used spares gives places to 0.001 um or coarser
+PLACE_TOLERANCE_UM = 0.0051
+USED_COLUMNS = ["spare", "master", "x_um", "y_um", "function"]
 
 Role = namedtuple("Role", "name master kind inputs tie")
+Used = namedtuple("Used", "name master x y function")
 
 # island contents, in map order
 ROLES = [
@@ -69,6 +74,56 @@ def missing_roles(islands):
             if len(cells) < len(ROLES)}
 
 
+def read_used(path):
+    used = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != USED_COLUMNS:
+                raise LayoutError(f"{path}: columns are {' '.join(header)}, expected {' '.join(USED_COLUMNS)}")
+            continue
+        if len(fields) != len(USED_COLUMNS) or not fields[0] or not fields[4].strip():
+            raise LayoutError(f"{path} line {number}: expected {len(USED_COLUMNS)} columns with a spare and a function")
+        if fields[0] in used:
+            raise LayoutError(f"{path} line {number}: {fields[0]} is listed twice")
+        try:
+            x, y = float(fields[2]), float(fields[3])
+        except ValueError:
+            raise LayoutError(f"{path} line {number}: place {fields[2]} {fields[3]} is not a number pair") from None
+        used[fields[0]] = Used(fields[0], fields[1], x, y, fields[4].strip())
+    if not used:
+        raise LayoutError(f"{path} lists no used spares")
+    return used
+
+
+def used_mismatches(design, spares, used):
+    problems = []
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            problems.append(f"{name} is listed as used but is not a spare cell of the DEF")
+            continue
+        if ROLE[spares[name][1]].kind is None:
+            problems.append(f"{name} is listed as used but is a tie cell")
+            continue
+        component = design.components[name]
+        if component.master != entry.master:
+            problems.append(f"{name} is listed as {entry.master}, the DEF has {component.master}")
+        elif abs(component.x - entry.x) > PLACE_TOLERANCE_UM or abs(component.y - entry.y) > PLACE_TOLERANCE_UM:
+            problems.append(f"{name} is listed at ({entry.x:.3f}, {entry.y:.3f}), "
+                            f"the DEF has it at ({component.x:.3f}, {component.y:.3f})")
+    return problems
+
+
+def untied_inputs(name, island, role, pins):
+    expected = f"{island}_{ROLE[role].tie}"
+    nets = pins.get(name, {})
+    return [f"{pin}={nets.get(pin) or 'no net'}" for pin in ROLE[role].inputs if nets.get(pin) != expected]
+
+
 def check_library(library):
     for role in ROLES:
         master = library.masters.get(role.master)
@@ -99,8 +154,10 @@ def centre(box, units):
 
 
 class Checker:
-    def __init__(self, design, library, radius, clock="clk"):
+    def __init__(self, design, library, radius, clock="clk", used=None):
         self.design = design
+        self.used = used or {}
+        self.far_cells = 0
         self.library = library
         self.radius = radius
         self.units = design.units
@@ -165,12 +222,15 @@ class Checker:
                                          f"expected {island}_{level}")
             for level in ("lo", "hi"):
                 strangers = [f"{instance} {pin}" for instance, pin in self.design.nets.get(f"{island}_{level}", [])
-                             if not instance.startswith(f"{island}_")]
+                             if not instance.startswith(f"{island}_") and instance not in self.used]
                 if strangers:
                     self.fail("tie", f"{island}_{level} also reaches {', '.join(strangers[:3])}")
             for role, cell in sorted(cells.items()):
                 spec = ROLE[role]
                 if spec.kind is None:
+                    continue
+                if cell.name in self.used:
+                    self.check_used(cell.name, island, role, tie_nets)
                     continue
                 expected = f"{island}_{spec.tie}"
                 for pin in spec.inputs:
@@ -183,6 +243,15 @@ class Checker:
                 net = self.net_of(cell.name, "Y")
                 if net and self.others_on(net, cell.name):
                     self.fail("output", f"{cell.name} Y drives {net}")
+
+    # A used spare may take any net on its inputs and output, but one whose
+    # inputs all stay on their tie net serves nothing and marks a stale list.
+    def check_used(self, name, island, role, tie_nets):
+        if not untied_inputs(name, island, role, self.pins):
+            self.fail("used", f"{name} is listed as used ({self.used[name].function}) "
+                              f"but every input is still on {island}_{ROLE[role].tie}")
+        if ROLE[role].kind == "flop":
+            self.check_flop(name, tie_nets)
 
     def check_flop(self, name, tie_nets):
         clock = self.net_of(name, "CLK")
@@ -365,13 +434,15 @@ class Checker:
             self.fail("reach", f"{len(unplaced)} logic cells are not placed, such as {', '.join(sorted(unplaced)[:3])}")
         return cells
 
-    def check_reach(self):
+    # On an ECO layout the used spares leave gaps in the lattice, so the reach
+    # of the free spares is reported and not held.
+    def check_reach(self, held=True):
         cells = self.logic_cells()
         if not cells:
             self.fail("reach", "no placed logic cells to check")
         grids = {kind: NearestGrid(self.radius) for kind in KINDS}
         for name, (island, role) in self.spares.items():
-            if name in self.boxes and ROLE[role].kind:
+            if name in self.boxes and ROLE[role].kind and name not in self.used:
                 grids[ROLE[role].kind].add(centre(self.boxes[name], self.units))
         worst = {kind: (0.0, None) for kind in KINDS}
         far = []
@@ -385,6 +456,9 @@ class Checker:
                     misses.append(f"{kind} {distance:.2f} um" if distance < float("inf") else f"no {kind}")
             if misses:
                 far.append((name, point, misses))
+        self.far_cells = len(far)
+        if not held:
+            return len(cells), worst
         for name, point, misses in sorted(far)[:LISTED_FAR_CELLS]:
             master = self.design.components[name].master
             self.fail("reach", f"{name} ({master}) at ({point[0]:.2f}, {point[1]:.2f}) is beyond "
@@ -440,13 +514,24 @@ def main():
     parser.add_argument("--lef", nargs="+", help="LEF files (default: the kit's cell and macro LEFs)")
     parser.add_argument("--radius", type=float, default=RADIUS_UM, help="largest distance to a spare of each kind, um")
     parser.add_argument("--clock", default="clk", help="the block pin of the spare flops' clock")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that an ECO has used (spare, master, x_um, y_um, function), on an ECO layout")
     args = parser.parse_args()
+
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except (LayoutError, OSError, UnicodeDecodeError) as error:
+            print(f"FAIL could not read the used spares in {args.used}: {error}")
+            print(f"summary: FAIL could not read the used spares, {error}")
+            return 1
 
     try:
         design = read_def(args.def_file)
         library = read_lef(args.lef or lef_files())
         check_library(library)
-        checker = Checker(design, library, args.radius, args.clock)
+        checker = Checker(design, library, args.radius, args.clock, used)
     except (LayoutError, OSError, ValueError, IndexError, UnicodeDecodeError) as error:
         print(f"FAIL could not check spares in {args.def_file}: {error}")
         print(f"summary: FAIL could not read the layout, {error}")
@@ -462,21 +547,31 @@ def main():
         return 1
 
     checker.check_contents()
+    for problem in used_mismatches(design, checker.spares, used):
+        checker.fail("used", problem)
     checker.check_ties()
     checker.check_places()
-    logic, worst = checker.check_reach()
+    logic, worst = checker.check_reach(held=not used)
     for line in checker.failures:
         print(line)
 
     spread = ", ".join(f"{kind} {distance:.2f}" if distance < float("inf") else f"{kind} none"
                        for kind, (distance, _) in worst.items())
     largest = max(worst.items(), key=lambda item: item[1][0])
+    free = "free " if used else ""
     print(f"spread: {len(checker.islands)} islands, {len(checker.spares)} spare cells, {logic} logic cells checked, "
-          f"largest distance to the nearest spare (um): {spread}")
+          f"largest distance to the nearest {free}spare (um): {spread}")
     kind, (distance, _) = largest
-    reach = f"worst {distance:.2f} um to a {kind}" if distance < float("inf") else f"no {kind} at all"
-    figures = (f"{len(checker.islands)} islands, {len(checker.spares)} spare cells, {logic} logic cells, "
-               f"{reach} (limit {args.radius:g} um)")
+    if used:
+        print(f"reach: {checker.far_cells} logic cells lie beyond {args.radius:g} um of a free spare of some kind, "
+              f"{len(used)} spares used")
+        reach = f"{distance:.2f} um ({kind})" if distance < float("inf") else f"none, no free {kind}"
+        figures = (f"{len(checker.islands)} islands, {len(checker.spares)} spare cells, {len(used)} used, "
+                   f"{logic} logic cells, reach of free spares {reach} (reported, not held on an ECO layout)")
+    else:
+        reach = f"worst {distance:.2f} um to a {kind}" if distance < float("inf") else f"no {kind} at all"
+        figures = (f"{len(checker.islands)} islands, {len(checker.spares)} spare cells, {logic} logic cells, "
+                   f"{reach} (limit {args.radius:g} um)")
     if checker.counts:
         groups = ", ".join(f"{count} {group}" for group, count in sorted(checker.counts.items()))
         print(f"summary: FAIL {sum(checker.counts.values())} failures ({groups}), {figures}")

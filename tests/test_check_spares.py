@@ -440,3 +440,192 @@ def test_reader_keeps_rows_net_uses_and_pin_directions(tmp_path):
     assert library.masters["fakeregfile_128x64"].cls == "BLOCK"
     assert library.masters["ICGx1_ASAP7_75t_R"].pins["GCLK"] == "OUTPUT"
     assert "width" not in library.masters
+
+
+# spares of island 0 built into a small function, as a metal-only ECO leaves them
+ECO_FUNCTIONS = {"spare_i00_nand2_0": "eco select_n", "spare_i00_inv_0": "eco select",
+                 "spare_i00_aoi22": "eco keep_n", "spare_i00_flop": "eco flag_n"}
+
+
+def eco_layout():
+    layout = Layout()
+    for name, pins in [("spare_i00_nand2_0", ("A", "B")), ("spare_i00_inv_0", ("A",)),
+                       ("spare_i00_aoi22", ("A1", "B1", "B2")), ("spare_i00_flop", ("D",)), ("u_far", ("A",))]:
+        for pin in pins:
+            layout.disconnect(name, pin)
+    layout.connect("data", "spare_i00_nand2_0", "A")
+    layout.connect("upd_valid_buf", "spare_i00_nand2_0", "B")
+    layout.connect("eco_select_n", "spare_i00_nand2_0", "Y")
+    layout.connect("eco_select_n", "spare_i00_inv_0", "A")
+    layout.connect("eco_select_n", "spare_i00_aoi22", "B1")
+    layout.connect("eco_select", "spare_i00_inv_0", "Y")
+    layout.connect("eco_select", "spare_i00_flop", "D")
+    layout.connect("data", "spare_i00_aoi22", "A1")
+    layout.connect("spare_i00_hi", "spare_i00_aoi22", "B2")
+    layout.connect("eco_keep_n", "spare_i00_aoi22", "Y")
+    layout.connect("eco_keep_n", "u_far", "A")
+    return layout
+
+
+def write_used(path, layout, functions=ECO_FUNCTIONS):
+    lines = ["spare\tmaster\tx_um\ty_um\tfunction"]
+    for name, function in functions.items():
+        master, x, y = layout.components[name][:3] if name in layout.components else ("NAND2x1_ASAP7_75t_R", 0, 0)
+        lines.append(f"{name}\t{master}\t{x / 1000:g}\t{y / 1000:g}\t{function}")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def check_eco(tmp_path, layout, functions=ECO_FUNCTIONS):
+    used = write_used(tmp_path / "used.tsv", layout, functions)
+    return check(layout.write(tmp_path / "eco.def"), "--used", str(used))
+
+
+def test_eco_layout_with_its_used_spares_passes(tmp_path):
+    layout = eco_layout()
+    assert check(layout.write(tmp_path / "eco.def")).returncode == 1
+    result = check_eco(tmp_path, layout)
+    assert result.returncode == 0, result.stdout
+    assert failures(result) == []
+    assert summary(result).startswith("summary: PASS 2 islands, 26 spare cells, 4 used, 5 logic cells, "
+                                      "reach of free spares ")
+    assert summary(result).endswith("(reported, not held on an ECO layout)")
+
+
+def test_reach_of_free_spares_is_reported_and_not_held(tmp_path):
+    result = check_eco(tmp_path, eco_layout())
+    assert result.returncode == 0, result.stdout
+    assert "reach: 2 logic cells lie beyond 25 um of a free spare of some kind, 4 spares used" in result.stdout
+    assert "largest distance to the nearest free spare (um): " in result.stdout
+    assert "reach of free spares 52.41 um (flop)" in summary(result)
+
+
+def test_used_spare_not_in_the_def_fails(tmp_path):
+    result = check_eco(tmp_path, eco_layout(), {**ECO_FUNCTIONS, "spare_i02_nand2_0": "eco extra"})
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL used: spare_i02_nand2_0 is listed as used but is not a spare cell of the DEF"]
+
+
+def test_used_spare_listed_with_another_master_fails(tmp_path):
+    layout = eco_layout()
+    path = write_used(tmp_path / "used.tsv", layout)
+    path.write_text(path.read_text().replace("INVx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R"))
+    result = check(layout.write(tmp_path / "eco.def"), "--used", str(path))
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL used: spare_i00_inv_0 is listed as INVx2_ASAP7_75t_R, "
+                                "the DEF has INVx1_ASAP7_75t_R"]
+
+
+def test_used_spare_listed_at_another_place_fails(tmp_path):
+    layout = eco_layout()
+    path = write_used(tmp_path / "used.tsv", layout)
+    path.write_text(path.read_text().replace("spare_i00_inv_0\tINVx1_ASAP7_75t_R\t38.296\t",
+                                             "spare_i00_inv_0\tINVx1_ASAP7_75t_R\t38.35\t"))
+    result = check(layout.write(tmp_path / "eco.def"), "--used", str(path))
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL used: spare_i00_inv_0 is listed at (38.350, 37.000), "
+                                "the DEF has it at (38.296, 37.000)"]
+
+
+def test_used_tie_cell_fails(tmp_path):
+    result = check_eco(tmp_path, eco_layout(), {**ECO_FUNCTIONS, "spare_i00_tiehi": "eco high"})
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL used: spare_i00_tiehi is listed as used but is a tie cell"]
+
+
+def test_used_flop_still_tied_fails(tmp_path):
+    layout = eco_layout()
+    layout.disconnect("spare_i00_flop", "D")
+    layout.connect("spare_i00_lo", "spare_i00_flop", "D")
+    result = check_eco(tmp_path, layout)
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL used: spare_i00_flop is listed as used (eco flag_n) "
+                                "but every input is still on spare_i00_lo"]
+
+
+def test_used_flop_out_of_the_chain_fails(tmp_path):
+    layout = eco_layout()
+    layout.disconnect("spare_i00_flop", "SI")
+    layout.connect("spare_i00_lo", "spare_i00_flop", "SI")
+    result = check_eco(tmp_path, layout)
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL flop: spare_i00_flop SI is on spare_i00_lo, not in a scan chain"]
+
+
+def test_spare_left_off_the_list_fails(tmp_path):
+    functions = {name: function for name, function in ECO_FUNCTIONS.items() if name != "spare_i00_inv_0"}
+    result = check_eco(tmp_path, eco_layout(), functions)
+    assert result.returncode == 1
+    assert failures(result) == ["FAIL tie: spare_i00_inv_0 A is on eco_select_n, expected spare_i00_lo",
+                                "FAIL output: spare_i00_inv_0 Y drives eco_select"]
+
+
+def test_used_spare_on_another_islands_tie_passes_and_logic_does_not(tmp_path):
+    layout = eco_layout()
+    layout.disconnect("spare_i00_aoi22", "B2")
+    layout.connect("spare_i01_hi", "spare_i00_aoi22", "B2")
+    assert check_eco(tmp_path, layout).returncode == 0
+    layout.connect("spare_i01_hi", "u_far", "B")
+    result = check_eco(tmp_path, layout)
+    assert failures(result) == ["FAIL tie: spare_i01_hi also reaches u_far B"]
+
+
+@pytest.mark.parametrize("text, reason", [
+    (None, "No such file"),
+    ("name\tmaster\tx_um\ty_um\tfunction\n", "columns are name master x_um y_um function"),
+    ("spare\tmaster\tx_um\ty_um\tfunction\n", "lists no used spares"),
+    ("spare\tmaster\tx_um\ty_um\tfunction\nspare_i00_inv_0\tINVx1_ASAP7_75t_R\t37.648\t37\t\n",
+     "line 2: expected 5 columns"),
+])
+def test_unreadable_used_list_fails(tmp_path, text, reason):
+    path = tmp_path / "used.tsv"
+    if text is not None:
+        path.write_text(text)
+    result = check(eco_layout().write(tmp_path / "eco.def"), "--used", str(path))
+    assert result.returncode == 1
+    assert summary(result).startswith("summary: FAIL could not read the used spares")
+    assert reason in result.stdout
+
+
+def spare_map(tmp_path, layout, functions=ECO_FUNCTIONS):
+    output = tmp_path / "spares.tsv"
+    result = subprocess.run([sys.executable, str(MAP), str(layout.write(tmp_path / "eco.def")), "-o", str(output),
+                             "--used", str(write_used(tmp_path / "used.tsv", layout, functions))],
+                            capture_output=True, text=True)
+    return result, output
+
+
+def test_spare_map_marks_the_used_spares(tmp_path):
+    result, output = spare_map(tmp_path, eco_layout())
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = output.read_text().splitlines()
+    assert lines[0].endswith(f"with the used spares of {tmp_path / 'used.tsv'}")
+    assert lines[1].split("\t")[-2:] == ["pins", "function"]
+    rows = {row[0]: row for row in (line.split("\t") for line in lines[2:])}
+    assert len(rows) == 26
+    assert rows["spare_i00_aoi22"][7:] == ["A1=data A2=spare_i00_lo B1=eco_select_n B2=spare_i00_hi", "eco keep_n"]
+    assert rows["spare_i00_flop"][8] == "eco flag_n"
+    assert rows["spare_i00_nand2_1"][8] == "free" and rows["spare_i01_flop"][8] == "free"
+    assert rows["spare_i00_tielo"][8] == "-"
+
+
+def test_spare_map_without_the_list_is_unchanged(tmp_path):
+    output = tmp_path / "plain.tsv"
+    subprocess.run([sys.executable, str(MAP), str(eco_layout().write(tmp_path / "eco.def")), "-o", str(output)],
+                   check=True, capture_output=True)
+    assert output.read_text().splitlines()[1].split("\t")[-1] == "pins"
+
+
+@pytest.mark.parametrize("functions, change, message", [
+    ({**ECO_FUNCTIONS, "spare_i02_inv_0": "eco extra"}, None,
+     "spare_i02_inv_0 is listed as used but is not a spare cell of the DEF"),
+    ({name: function for name, function in ECO_FUNCTIONS.items() if name != "spare_i00_nand2_0"}, None,
+     "spare_i00_nand2_0 is not listed as used but has left its tie net: A=data B=upd_valid_buf"),
+    ({**ECO_FUNCTIONS, "spare_i01_buf": "eco delay"}, None,
+     "spare_i01_buf is listed as used (eco delay) but every input is still on spare_i01_lo"),
+])
+def test_spare_map_refuses_a_list_that_does_not_match(tmp_path, functions, change, message):
+    result, output = spare_map(tmp_path, eco_layout(), functions)
+    assert result.returncode == 1
+    assert f"FAIL {message}" in result.stdout.splitlines()
+    assert not output.exists()
