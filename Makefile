@@ -37,7 +37,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
-.PHONY: check-spares check-chains check-hold-margin spare-picture
+.PHONY: check-spares check-chains check-hold-margin spare-picture signoff-ci-eco release-1.3-layouts signoff-eco-all
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -209,9 +209,11 @@ $(VIEW_DIR)/$(BLOCK).%: $(BUILD_DIR)/$(LAYOUT).%
 	cp $< $@
 
 # the spare map: name, kind and place of every spare cell
-$(VIEW_DIR)/$(BLOCK).spares.tsv: $(BUILD_DIR)/$(LAYOUT).def scripts/spare_map.py
+# An ECO layout's map marks each spare that the ECO used with its function.
+SPARES_USED := $(if $(ECO),$(BUILD_DIR)/reports/$(ECO).spares.tsv)
+$(VIEW_DIR)/$(BLOCK).spares.tsv: $(BUILD_DIR)/$(LAYOUT).def $(SPARES_USED) scripts/spare_map.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< -o $@
+	python3 scripts/spare_map.py $< -o $@ $(if $(SPARES_USED),--used $(SPARES_USED))
 
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc) \
@@ -244,8 +246,9 @@ STAGE ?= 3_place
 picture: $(BUILD_DIR)/reports/$(STAGE).png
 
 # the spare islands over the macros and cells of the layout
-$(BUILD_DIR)/reports/spares.png: $(BUILD_DIR)/$(LAYOUT).def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< -o $@
+$(BUILD_DIR)/reports/spares.png: $(BUILD_DIR)/$(LAYOUT).def $(SPARES_USED) scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< -o $@ $(if $(ECO),--used $(SPARES_USED) \
+	  --nets $(BUILD_DIR)/reports/$(ECO).nets.tsv --title "$(ECO) on $(CONFIG_NAME)")
 
 spare-picture: $(BUILD_DIR)/reports/spares.png
 
@@ -348,7 +351,7 @@ check-views:
 # logic cell
 check-spares:
 	$(call own_check,spares,$(OWN_DEF),\
-	  $(call need,$(OWN_DEF)) && python3 scripts/check_spares.py $(OWN_DEF))
+	  $(call need,$(OWN_DEF)) && python3 scripts/check_spares.py $(OWN_DEF) $(if $(SPARES_USED),--used $(SPARES_USED)))
 
 # Every chain of the netlist follows the chain file, and Revision B's
 # netlist holds the base revision's chains.
@@ -416,7 +419,13 @@ check-floorplan-revb:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
 # Every step runs, and the last line counts them.
-CI_STEPS := test signoff-ci place equiv early check-floorplan check-floorplan-revb
+# the patched copy of the credit_err ECO: its model tests, design and bench
+signoff-ci-eco:
+	$(MAKE) --no-print-directory ECO=credit_err eco-source
+	python3 -m pytest -q build/$(BLOCK)_credit_err/src/tests/test_model.py
+	signoff run signoff/$(BLOCK)_credit_err.toml --only lock,design,bench --out build/signoff_ci_eco
+
+CI_STEPS := test signoff-ci signoff-ci-eco place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -455,15 +464,35 @@ signoff-all:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
 	exit $$status
 
-# The release: both revisions built from committed files and signed off
-# with the release bars, then the sums of what is handed over but not
-# committed. It is run from a clean checkout with build/ empty.
+# The release: release 1.4, the credit_err ECO layouts of both revisions,
+# signed off with the release bars. They are built from the 1.3 layouts,
+# which are built on the way and compared with release 1.3's sums (run R8).
+# Then the sums of what is handed over but not committed. It is run from a
+# clean checkout with build/ empty. Release 1.3's own verdict stands in R8.
+RELEASE_ECO := credit_err
 RELEASE_SUMS := build/release.sha256
-RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef))
+RELEASE_1_3_SUMS := runs/release_1_3.sha256
+RELEASE_1_3_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef))
+RELEASE_FILES = $(foreach name,$(BLOCK)_$(RELEASE_ECO) $(BLOCK)_revb_$(RELEASE_ECO),$(addprefix build/$(name)/8_eco.,odb def gds v spef))
+
+release-1.3-layouts:
+	$(MAKE) --no-print-directory eco gds build/$(BLOCK)/7_eco.v
+	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb eco gds build/$(BLOCK)_revb/7_eco.v
+	grep -v '^#' $(RELEASE_1_3_SUMS) | sha256sum -c
 
 release:
-	status=0; $(MAKE) --no-print-directory signoff-all SIGNOFF_ARGS=--release || status=1; \
+	status=0; $(MAKE) --no-print-directory release-1.3-layouts || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
+	  signoff SIGNOFF_ARGS=--release || status=1; \
 	sha256sum $(RELEASE_FILES) | tee $(RELEASE_SUMS); \
+	exit $$status
+
+# Both revisions' credit_err ECO layouts, one after the other, with every
+# view and record, as signoff-all does for the 1.3 layouts.
+signoff-eco-all:
+	status=0; $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) signoff || status=1; \
 	exit $$status
 
 clean:

@@ -79,7 +79,7 @@ SCAN_CHAIN_FILE := $(ECO_START_DIR)/reports/place.scan_chains.tsv
 ifneq ($(REVISION),base)
 SCAN_CHAIN_FILE := $(BASE_DIR)/reports/place.scan_chains.tsv
 endif
-SIGNOFF_INPUTS := $(ECO_WIRES) $(POWER_SOURCES)
+SIGNOFF_INPUTS := $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v
 
 # hold cells of the ECO layout: the flow's, as in the start layout's last
 # hold repair, and the 1.3 ECO stage's, as its report lists them. The spare
@@ -92,3 +92,37 @@ BASE_NETLIST := build/$(BLOCK)_$(ECO)/$(LAYOUT).v
 
 .PHONY: eco-source eco-synth eco-spares
 CHAIN_REFERENCE := $(if $(filter-out base,$(REVISION)),--same-as $(BASE_NETLIST))
+
+# masks that change from 1.3
+# A layer-by-layer comparison of the two GDS files, which lists every layer
+# whose geometry or labels differ.
+ifeq ($(ECO_START_READY),1)
+$(ECO_START_DIR)/7_eco.gds:
+	@test -f $@
+else
+$(ECO_START_DIR)/7_eco.gds: FORCE
+	$(MAKE) --no-print-directory ECO= REVISION=$(REVISION) BUILD_DIR=$(ECO_START_DIR) gds
+endif
+
+MASKS := $(BUILD_DIR)/reports/masks.tsv
+$(MASKS): $(ECO_START_DIR)/7_eco.gds $(BUILD_DIR)/$(LAYOUT).gds scripts/mask_diff.py
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(ECO_START_DIR)/7_eco.gds $(BUILD_DIR)/$(LAYOUT).gds \
+	  --jobs 4 -o $@ > $(BUILD_DIR)/logs/mask_diff.log || { tail -5 $(BUILD_DIR)/logs/mask_diff.log; exit 1; }
+	@tail -n 1 $(BUILD_DIR)/logs/mask_diff.log
+
+mask-diff: $(MASKS)
+
+# Own check masks: only the signal layers M2 to M7 and the vias V1 to V6
+# may change, so the base layers, M1 and the power layers V7 to M9 stay as
+# in 1.3. It stands in for sign-off's frozen layer M1, which counts a new
+# via on a pin as a change of M1 (signoff/pending).
+MASKS_MAY_CHANGE := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+OWN_CHECKS += masks
+check-masks:
+	$(call own_check,masks,$(BUILD_DIR)/$(LAYOUT).gds,\
+	  $(call need,$(ECO_START_DIR)/7_eco.gds) && $(call need,$(BUILD_DIR)/$(LAYOUT).gds) && \
+	  $(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(ECO_START_DIR)/7_eco.gds $(BUILD_DIR)/$(LAYOUT).gds \
+	  --jobs 4 -o $(MASKS) --may-change $(MASKS_MAY_CHANGE))
+
+.PHONY: mask-diff check-masks

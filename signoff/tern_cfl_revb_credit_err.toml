@@ -38,3 +38,34 @@ built = "build/tern_cfl_revb_credit_err/views/*.sdc"
 [[rebuilt]]
 committed = "handoff/tern_cfl_revb_credit_err/*.spares.tsv"
 built = "build/tern_cfl_revb_credit_err/views/*.spares.tsv"
+
+# planted faults of the ECO plan's review and of the change
+# The ECO stage runs again in the copy, from the 1.3 layout that it needs,
+# which the copy takes as it stands.
+
+# P13, the flag merged into read_hold[3]'s D after the port reset term
+[[fault]]
+name = "p13_flag_after_port_reset"
+patch = "tests/faults/p13_flag_after_port_reset.patch"
+build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares"
+fails = "equiv"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
+         "build/tern_cfl_credit_err/synth/1_synth.v"]
+
+# a spare resized: the next-state OAI22x1 swapped for an OAI22xp5
+[[fault]]
+name = "f14_resized_spare"
+patch = "tests/faults/f14_resized_spare.patch"
+build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares gds"
+fails = "frozen:base_layers"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
+         "build/tern_cfl_credit_err/synth/1_synth.v"]
+
+# a touched net with a strap on M8, a held layer
+[[fault]]
+name = "f14_net_on_held_layer"
+patch = "tests/faults/f14_net_on_held_layer.patch"
+build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares gds"
+fails = "frozen:layer/M8"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
+         "build/tern_cfl_credit_err/synth/1_synth.v"]
