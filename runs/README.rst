@@ -15,6 +15,8 @@ bench's backlog run. R7 rebuilt releases 1.1 and 1.2 at their commits, I17
 and I18 trace two items of run W1 in the bench and the model, C3 holds the
 trials of the 1.3 clock tree, P3 the logic checks of the 1.3 placement, and
 S12 and B7 the sign-off of the 1.3 layouts, and R8 the release 1.3 run.
+I22 wrote both ECO change lists again, with the sums of their layouts, and
+ran the ECO stage on them.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +480,12 @@ S12 and B7 the sign-off of the 1.3 layouts, and R8 the release 1.3 run.
      - 0
      - as S12 and B7
      - r8_release_1_3.rst
+   * - I22
+     - 1.3 change lists written again, ECO stage of both revisions, files equal to R8's
+     - +46.0, +63.6
+     - 0
+     - +8.0, +7.8
+     - not recorded
+     - 0
+     - as S12 and B7
+     - i22_change_list_sum.rst
