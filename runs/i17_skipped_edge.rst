@@ -145,3 +145,59 @@ Not run: gate-level simulation of the failing seeds, any other Verilator
 version (5.046 is the one installed), and a fixed bench, which the lock does
 not allow. The instrumented bench copies and the reduction were kept out of
 the repository.
+
+Bench fix
+---------
+
+With the bench no longer held, the random run's pauses go through a task
+that waits at least one rising ``clk`` edge, so a draw of 0 now waits for the
+next rising edge and returns a quarter period after it, as every other
+``tick`` does. The draws themselves are unchanged, so a seed follows the same
+traffic as before up to its first zero draw. No check was changed or removed.
+
+The fixed bench was run on the 1.3 RTL (``a60c0ef``) in Verilator 5.046 in two
+forms: the bench binary that ``tb/run.sh`` builds, and a copy kept out of the
+repository with the same edge counters as above (falls made by the clock
+generator against ``@(negedge clk)`` blocks run, and the edge numbers that
+``cycle_step`` sees), which also counts the zero draws.
+
+.. list-table:: ``test=random`` on the 1.3 RTL, Verilator 5.046
+   :header-rows: 1
+
+   * - seed
+     - before the fix
+     - after the fix (copy with counters)
+     - after the fix (bench)
+   * - 126
+     - skip at edge 1,118 (1,118 falls, 1,117 ``@(negedge clk)``), fail
+     - 8,168 falls, 8,168 ``@(negedge clk)``, 1 zero draw, pass
+     - pass, 8,169 cycles
+   * - 173
+     - skip at edge 5,817 (5,817 falls, 5,816), fail
+     - 8,009 falls, 8,009, 2 zero draws, pass
+     - pass, 8,009 cycles
+   * - 190
+     - skip at edge 7,340 (7,340 falls, 7,339), fail
+     - 7,978 falls, 7,978, 1 zero draw, pass
+     - pass, 7,978 cycles
+   * - 1 to 200
+     - 126, 173 and 190 fail
+     - no edge skipped, all pass, 27 seeds with a zero draw
+     - not run beyond the three seeds
+
+The copy with counters also gave equal falls and ``@(negedge clk)`` blocks,
+and no skipped edge, in each of the twelve runs of ``design.json``, the
+longest of which is 24,086 cycles (``test=bank_conflicts``). ``tb/run.sh`` on
+the 1.3 RTL with the fix passes all twelve runs (12 passed, 0 failed), with
+0.796 update and 0.796 record a cycle in the workload, 0.734 record a cycle in
+the backlog run and an emit latency of 9 cycles. Only the random run calls
+the changed task.
+
+The fix removes only the case that was traced. The defect needs a process
+that resumes from a delay in the time step of a ``clk`` fall and then waits
+for a rising edge. Every other delay in the bench ends off a ``clk`` fall or
+is followed by a wait on ``clk_reg``, except ``tick(0)`` at ``k`` = 0 in the
+``rst_n`` read-window loop of ``test=reset_clk``. That call starts from a
+``clk_reg`` edge at a fixed time, and its run showed no skipped edge. Not
+run: any other Verilator version, the project's simulator on the fixed bench,
+and gate-level simulation.
