@@ -125,8 +125,8 @@ slot sent by the empty-list fast path is taken on the edge of its slot write.
   same edge does not allow it. At most one slot is taken per edge, and the
   reservation adds one to ``OUTSTANDING``.
 * A return with ``OUTSTANDING`` > 0 subtracts one. A return that finds
-  ``OUTSTANDING`` = 0 before the edge changes nothing and is counted in
-  ``CREDIT_ERRORS``.
+  ``OUTSTANDING`` = 0 before the edge leaves it at 0, is counted in
+  ``CREDIT_ERRORS`` and sets ``CREDIT_ERR``.
 * A reservation and a return on one edge both apply.
 * ``crd_return`` is ignored, and not counted, while the ``clk`` domain is in
   reset or sweeping.
@@ -172,10 +172,10 @@ is the first ``clk_reg`` edge at which the ``clk`` side has dropped the
 acknowledge of the abandoned access.
 
 A write takes effect at the access edge. A read returns every register as it
-stands after the edge before the access edge, so ``LIST_DEPTH`` and the
-counters include the events of every earlier edge and none of the access edge
-or later. That value reaches ``reg_rdata`` at the ``clk_reg`` edge that
-raises ``reg_ack``.
+stands after the edge before the access edge, so ``LIST_DEPTH``,
+``CREDIT_ERR`` and the counters include the events of every earlier edge and
+none of the access edge or later. That value reaches ``reg_rdata`` at the
+``clk_reg`` edge that raises ``reg_ack``.
 
 Addresses are byte addresses with ``reg_addr[1:0]`` ignored. An address not in
 the table reads 0 and ignores writes, and both are acknowledged. Unused bits
@@ -195,6 +195,7 @@ address   register            bits    field             access   reset
 0x0008    ``STATUS``          0       ``INIT_DONE``     RO       0
 \                             1       ``LIST_EMPTY``    RO       1 (list empty)
 \                             2       ``RESET_SEEN``    W1C      1
+\                             3       ``CREDIT_ERR``    W1C      0
 \                             15:8    ``OUTSTANDING``   RO       0
 \                             26:16   ``LIST_DEPTH``    RO       0
 0x0010    ``UPD_ACCEPTED``    31:0    count             RW       0
@@ -228,6 +229,25 @@ address   register            bits    field             access   reset
    Set by every ``clk`` reset. Writing 1 clears it, and writing 0 has no
    effect.
 
+``CREDIT_ERR``
+   Set at each edge at which ``CREDIT_ERRORS`` counts a credit error, that
+   is, a ``crd_return`` pulse that finds ``OUTSTANDING`` = 0. It stays set
+   until a write of 1 to bit 3 of ``STATUS`` clears it, and a write of 0 has
+   no effect. Every ``clk`` reset clears it, on the same edge as the other
+   registers, and a ``clk_reg`` reset alone leaves it. A write of
+   ``CREDIT_ERRORS`` leaves it alone, and so do returns during a ``clk``
+   reset or the sweep, which are not counted.
+
+   After a ``clk`` reset the strategy engine may still return credits for
+   records sent before it. Those returns find ``OUTSTANDING`` = 0, so each is
+   counted as a credit error and sets the bit. Software clears it when it
+   sets ``EMIT_EN`` again, after the engine has returned or discarded its old
+   credits.
+
+   The bit is in the release 1.4 layouts only. The RTL under ``rtl/`` stays
+   at release 1.3, where bit 3 reads 0 and ignores writes, and make builds
+   release 1.4 from a copy of it patched by ``eco/credit_err.patch``.
+
 ``OUTSTANDING``
    Credits reserved and not yet returned, 0 to 255.
 
@@ -238,8 +258,8 @@ address   register            bits    field             access   reset
    at each edge at which ``rec_valid`` is high. Both on one edge leave it
    unchanged. Every ``clk`` reset clears it, on the same edge as the other
    registers, and a ``clk_reg`` reset alone leaves it. A write to ``STATUS``
-   changes only ``RESET_SEEN``, and a write to a counter leaves
-   ``LIST_DEPTH`` alone.
+   changes only ``RESET_SEEN`` and ``CREDIT_ERR``, and a write to a counter
+   leaves ``LIST_DEPTH`` alone.
 
    Records are owed for the slots on the list (at most 1,024), for the
    entries of the read-ahead window (at most four) and for the record in the
@@ -296,9 +316,9 @@ cycles after ``rst_n`` is sampled high, if ``UPD_EN`` = 1.
    * - ``rst_n`` alone
      - ``upd_ready`` and ``rec_valid`` low, ``crd_return`` ignored. Slots,
        dirty flags, list, window, credits and counters are cleared, registers
-       take their reset values (``EMIT_EN`` = 0, ``RESET_SEEN`` = 1), and the
-       sweep runs again. An update accepted before the reset takes effect is
-       lost with the rest of the state.
+       take their reset values (``EMIT_EN`` = 0, ``RESET_SEEN`` = 1,
+       ``CREDIT_ERR`` = 0), and the sweep runs again. An update accepted
+       before the reset takes effect is lost with the rest of the state.
    * - ``rst_n``, register port
      - The ``clk`` side of the handshake is reset only by ``rst_reg_n``. A
        new access waits unacknowledged until the sweep ends and is then
@@ -356,8 +376,19 @@ Where requests meet
    * - A credit return on the edge a slot is taken (reserved)
      - Both apply, so ``OUTSTANDING`` is unchanged.
    * - The same with ``OUTSTANDING`` = 0
-     - The return is counted in ``CREDIT_ERRORS`` and the reservation
-       applies, so ``OUTSTANDING`` becomes 1.
+     - The return is counted in ``CREDIT_ERRORS`` and sets ``CREDIT_ERR``,
+       and the reservation applies, so ``OUTSTANDING`` becomes 1.
+   * - A credit error and a write of 1 to ``CREDIT_ERR`` on one edge
+     - ``CREDIT_ERR`` is 1 after the edge, so no error is lost.
+   * - A credit error and a ``STATUS`` write with bit 3 at 0 on one edge
+     - ``CREDIT_ERR`` is 1 after the edge.
+   * - A credit error and a write to ``CREDIT_ERRORS`` on one edge
+     - The counter keeps the written value and loses that count, and
+       ``CREDIT_ERR`` is set.
+   * - A ``STATUS`` read on an edge at which ``CREDIT_ERR`` is set or
+       cleared
+     - The read returns the bit as it was before that edge. A read on the
+       edge of the first credit error returns 0, and the next read returns 1.
    * - A register write in the cycle its counter counts
      - The written value is kept and that count is lost.
    * - A register read in the cycle its counter counts
@@ -384,9 +415,11 @@ Where requests meet
        is free).
    * - A register access during the sweep
      - It waits and is performed when the sweep ends.
-   * - Writing ``RESET_SEEN`` = 1 and a ``clk`` reset
-     - Cannot meet, because accesses wait for the reset and the sweep. The
-       bit reads 1 after the reset.
+   * - Writing ``RESET_SEEN`` = 1 or ``CREDIT_ERR`` = 1 and a ``clk`` reset
+     - Cannot meet, because accesses wait for the reset and the sweep.
+       ``RESET_SEEN`` reads 1 and ``CREDIT_ERR`` 0 after the reset.
+   * - A credit error and ``rst_reg_n`` alone
+     - ``CREDIT_ERR`` is set and keeps its value through the reset.
    * - ``CREDIT_LIMIT`` lowered below ``OUTSTANDING``
      - No slot is taken until returns bring ``OUTSTANDING`` below ``LIMIT``.
        Taken slots are still sent, and ``OUTSTANDING`` is not changed.
