@@ -57,7 +57,7 @@ INPUTS_spare_eco = $(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef flow/l
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/spare_eco.sha256
 	ECO_NAME=$(ECO) ECO_START=$(ECO_START_DIR) $(PNR) spare_eco
 
-$(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/reports/eco.nets \
+$(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/reports/$(ECO).nets \
   $(BUILD_DIR)/reports/$(ECO).spares.tsv $(BUILD_DIR)/reports/$(ECO).nets.tsv: $(BUILD_DIR)/8_eco.odb
 	@test -f $@
 
@@ -65,9 +65,9 @@ eco-spares: $(BUILD_DIR)/8_eco.odb
 
 # Only the touched nets' wires may differ from the start layout's.
 ECO_WIRES = $(BUILD_DIR)/reports/eco.wires.txt
-$(ECO_WIRES): $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/reports/eco.nets scripts/def_wires.py
+$(ECO_WIRES): $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/reports/$(ECO).nets scripts/def_wires.py
 	python3 scripts/def_wires.py $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def \
-	  --allowed $(BUILD_DIR)/reports/eco.nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	  --allowed $(BUILD_DIR)/reports/$(ECO).nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
 

@@ -69,3 +69,11 @@ build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-sourc
 fails = "frozen:layer/M8"
 needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
          "build/tern_cfl_credit_err/synth/1_synth.v"]
+
+# the patched RTL with a clearing write winning over a credit error on one
+# edge, which loses the error; the design and bench are the base's
+[[fault]]
+name = "f14_clear_over_set"
+patch = "tests/faults/f14_clear_over_set.patch"
+build = "make ECO=credit_err eco-source"
+fails = "bench"

@@ -439,7 +439,7 @@ foreach name [lsort [dict keys $touched]] {
   puts $file [join [list $name [dict get $touched $name]] \t]
 }
 close $file
-set file [open $report_dir/eco.nets w]
+set file [open $report_dir/${eco_name}.nets w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
 
