@@ -79,7 +79,7 @@ SCAN_CHAIN_FILE := $(ECO_START_DIR)/reports/place.scan_chains.tsv
 ifneq ($(REVISION),base)
 SCAN_CHAIN_FILE := $(BASE_DIR)/reports/place.scan_chains.tsv
 endif
-SIGNOFF_INPUTS := $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v
+SIGNOFF_INPUTS = $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v $(MASKS)
 
 # hold cells of the ECO layout: the flow's, as in the start layout's last
 # hold repair, and the 1.3 ECO stage's, as its report lists them. The spare

@@ -37,6 +37,11 @@ built = "build/tern_cfl_credit_err/views/*.sdc"
 committed = "handoff/tern_cfl_credit_err/*.spares.tsv"
 built = "build/tern_cfl_credit_err/views/*.spares.tsv"
 
+# the masks that change from 1.3, see make ECO=credit_err mask-diff
+[[rebuilt]]
+committed = "handoff/tern_cfl_credit_err/masks.tsv"
+built = "build/tern_cfl_credit_err/reports/masks.tsv"
+
 # planted faults of the ECO plan's review and of the change
 # The ECO stage runs again in the copy, from the 1.3 layout that it needs,
 # which the copy takes as it stands.
