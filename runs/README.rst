@@ -16,7 +16,9 @@ and I18 trace two items of run W1 in the bench and the model, C3 holds the
 trials of the 1.3 clock tree, P3 the logic checks of the 1.3 placement, and
 S12 and B7 the sign-off of the 1.3 layouts, and R8 the release 1.3 run.
 I22 wrote both ECO change lists again, with the sums of their layouts, and
-ran the ECO stage on them.
+ran the ECO stage on them. E2 holds the trials of the spare-cell ECO stage
+of release 1.4, S13 and B8 the sign-off of its two layouts, and R9 the
+release 1.4 run.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +491,30 @@ ran the ECO stage on them.
      - 0
      - as S12 and B7
      - i22_change_list_sum.rst
+   * - E2
+     - spare-cell ECO ``credit_err`` on both 1.3 layouts, trials
+     - +46.0, +63.6
+     - 0
+     - +8.0, +7.8
+     - not recorded
+     - 0
+     - as S12 and B7
+     - s13_b8_credit_err_signoff.rst
+   * - S13
+     - 1.4 base ECO layout, whole sign-off, OPEN on frozen's M1 alone (tool row)
+     - +46.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,331 (cells)
+     - s13_b8_credit_err_signoff.rst
+   * - B8
+     - 1.4 Revision B ECO layout, whole sign-off, OPEN on frozen's M1 alone (tool row)
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,315 (cells)
+     - s13_b8_credit_err_signoff.rst
