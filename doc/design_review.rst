@@ -841,3 +841,134 @@ hold cells, whether equivalence accepts the spare flops, which have no
 partner in the RTL, or whether ``structure`` reports the spares. Run P3
 passed equivalence, ``rtl`` and ``structure`` at placement with the spares
 and the gate copies.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read again from the repository at commit ``a60c0ef``,
+without a run; ``signoff lock`` passed there. Its release run R8 had given
+SIGNOFF PASS with the release bars for both revisions. The review closes
+I12 and I15, I13 at the tree, I14 in effect, I16 to I20, and P9 to P12.
+Two findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I21
+     - The gate copies' slice leaves, which take ``BUFx16f``, end about
+       35 ps after the tree's mean at SS. Insertion is 348.3 ps in the base
+       against the 350 ps that the decoders and the strategy engine are
+       balanced to, 1.7 ps of room, less than one leaf buffer's OCV, and
+       port skew rose to 35.6 and 31.7 ps (22.4 and 12.8 ps in 1.2, 7.3 and
+       6.0 ps in 1.1), with ``u_emit.rec_data`` the latest port register.
+       The slice leaves also cost 8 ps of setup at SS.
+     - medium
+     - At the next re-layout, the copies get a leaf level of their own,
+       placed and sized for their sinks, with insertion and port skew back
+       near 1.2's. A metal-only ECO keeps the tree.
+     - Open. Release 1.4 is a metal-only ECO, and sign-off's ``frozen``
+       check holds both ECO layouts' clock trees to 1.3's, so insertion
+       and port skew stay as in 1.3. It is listed open in the README and
+       the release notes of 1.4.
+   * - I22
+     - The timing ECO stage's change lists (empty) were written from the
+       layouts before the last clock change. A list applied to a layout
+       that it was not taken from can pad or resize the wrong endpoints,
+       and nothing checked which layout it came from.
+     - low
+     - The list names the sum of the layout that it was written from, and
+       the stage stops on a mismatch.
+     - ``scripts/eco_changes.py`` writes the sum of ``6_final.odb``, which
+       the stage reads as its start, into the list, and
+       ``flow/lib/layout_sum.tcl`` stops the stage on a missing, malformed
+       or other sum before it reads anything else. Both lists were written
+       again from the 1.3 layouts (empty, 0 of 19,733 endpoints under
+       6 ps), and the stage rebuilt all ten ``7_eco`` files byte for byte
+       as in R8. A list naming another sum stopped the stage, and
+       ``tests/test_layout_sum.py`` shows the stop on a mismatch and on a
+       missing sum (run I22).
+
+Review of the metal-only ECO plan (release 1.4)
+-----------------------------------------------
+
+The plan's section on release 1.4 was given, with the requirements, the
+rest of the plan, the earlier findings and the repository at ``a60c0ef``,
+to a reviewer who had no part in it, to hunt faults of the ECO in ordinary
+operation, at resets and register accesses that meet, and against the
+budgets. The reviewer stopped at three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P13
+     - The read-data hold flops have no reset pin, so the net on
+       ``read_hold[3]``'s D already holds the port reset. With
+       ``CREDIT_ERR`` at 1 and ``access_word`` left at 2 by a ``STATUS``
+       read, ``rst_reg_n`` opens the hold gate and the RTL loads 0, while a
+       flag term ORed into that net loads 1. ``equiv`` would fail on
+       ``read_hold[3]`` in both revisions, and the bench cannot see it,
+       since the next access loads the hold again. The plan's ``STATUS``
+       write select cannot stand in for the read select, since it is 0 on
+       every read.
+     - high
+     - The flag's term is merged ahead of the port reset term, with the
+       read select and the port reset among the nets found by query.
+     - ``flow/tern_cfl/credit_err.tcl`` finds ``read_hold[3]``'s AOI21,
+       whose single input is the port reset term (traced to the port reset
+       synchronizer) and whose AND group is the read value's complement,
+       and gives its A2 the term A2 AND NOT (flag AND read select), so that
+       the port reset still wins. The read select is the complement beside
+       ``RESET_SEEN``'s QN in ``read_hold[2]``'s next state, and must be
+       one of the two terms of the ``STATUS`` write select. ``equiv``
+       passes on both ECO layouts, and planted fault
+       ``tests/faults/p13_flag_after_port_reset.patch`` (the flag ORed
+       into ``read_hold[3]``'s D after the reset term) in both ECO
+       configurations is caught by ``equiv``.
+   * - P14
+     - The plan kept the flag flop and its gates by ``credit_error``'s
+       driver at the east edge, 145 to 195 um from ``read_hold``, the write
+       select and ``access_wdata[3]`` at the north gap. Such a wire is 25 to
+       34 fF, and an x1 spare at SS reaches the 320 ps slew limit at about
+       22 fF.
+     - medium
+     - The spares are taken by ``u_regs``, where ``credit_error`` already
+       ends; a new net past about 20 fF is driven by a spare ``BUFx2``.
+     - The stage takes every spare as the nearest free one of its kind to
+       the mean place of ``RESET_SEEN``, ``read_hold[3]`` and the
+       ``CREDIT_ERRORS`` gate (islands i60 and i61 in the base, i60 and i62 in
+       Revision B), and
+       stops on a new net longer than 100 um half-perimeter. The longest new
+       net is 35.7 um (``credit_err_read_n``), so no buffer was needed. The
+       credit-error term is the one that already ends at the gate's
+       enable, and ``crd_return`` reaches the flag's D with +238.7 ps of
+       setup at SS in the base. Sign-off's slew, capacitance and slack
+       checks pass on both ECO layouts, and 23 nets are routed again in
+       each, against the goal of 30.
+   * - P15
+     - The plan's example mapping tied one AOI22 pair high, which makes its
+       output 0 and D equal to NOT ``rst``, so the flag would read 1 outside
+       reset. The islands tie AOI22 inputs low, and the spare flop and the
+       write-data registers have ``QN`` only.
+     - low
+     - The example is corrected (one input of a pair on the island's
+       tie-high net), and every input's polarity is taken from the netlist.
+     - The mapping in ``flow/tern_cfl/credit_err.tcl`` takes each input's
+       polarity from the cells around it: the inputs of an AND group are 1
+       with their term, a select beside a register's QN in an OR group is
+       the complement, and the read select's inversions back to the write
+       term are counted. The flop's QN and ``access_wdata[3]``'s QN are used
+       as complements. ``equiv`` proves both ECO layouts against the
+       resynthesized patched RTL, and the bench's ``CREDIT_ERR`` checks run
+       on the patched copy.

@@ -7,11 +7,16 @@ These notes give what the chip needs to place, power, clock and test a copy.
 The ports and registers are described in the Tern-CFL interface, and the
 design and its derivations in the Tern-CFL specification.
 
-Release 1.3 delivers both revisions built again from RTL that holds the
-read-only field ``LIST_DEPTH`` (``STATUS`` bits 26:16, the number of records
-owed), with islands of spare cells for metal-only fixes. The outlines, pins,
-ports, port budgets, power grid and macro places are those of releases 1.1
-and 1.2, and the register map is that of release 1.2.
+Release 1.4 delivers both revisions of release 1.3 with one metal-only
+ECO: the sticky flag ``CREDIT_ERR`` (``STATUS`` bit 3, write 1 to clear),
+built from spare cells of 1.3. Every cell of 1.3 keeps its master and
+place, so the base layers and M1, V7, M8, V8 and M9 are those of 1.3, and
+the chip team remakes the masks of V1 to V6 and M2 to M7 alone (see
+Release 1.4 masks and spares). The outlines, pins, ports, port budgets,
+power grid, clock tree, macro places and scan chains are those of release
+1.3; the register map is 1.3's with ``CREDIT_ERR`` added. The RTL on the
+project's main line is 1.3's; the flag comes as ``eco/credit_err.patch``
+(the Tern-CFL interface, Register port).
 
 Outline and pins
 ----------------
@@ -157,6 +162,13 @@ drivers of the neighbouring blocks itself. Paths through the slot and
 next-pointer macros rest on their typical-only views, as in the block's own
 sign-off.
 
+Release 1.4's views are those of the ECO layouts, ``8_eco``, in
+``handoff/tern_cfl_credit_err`` and ``handoff/tern_cfl_revb_credit_err``,
+written by ``make ECO=credit_err views`` (with ``REVISION=revb`` for
+Revision B) into ``build/tern_cfl_credit_err/views`` and
+``build/tern_cfl_revb_credit_err/views``. Their timing arcs are 1.3's;
+``reg_rdata[3]`` now carries the flag.
+
 The project's check of the views (``make check-views``, part of the own
 checks of ``make signoff``) holds the LEF's size and pins to the final DEF,
 each model's pins and clocks to the design, and the slow model's minimum
@@ -210,3 +222,37 @@ fix does not need can stay on its tie. Everything is routed on metal and
 vias only. A flop used as a register takes its clock and scan connections
 as they stand, and its ``QN`` output, which already drives the next scan
 input, is connected to the fix's load as well.
+
+Release 1.4 masks and spares
+----------------------------
+
+The ECO ``credit_err`` took one spare flop and nine spare gates in each
+revision, from islands ``spare_i60`` and ``spare_i61`` in the base and
+``spare_i60`` and ``spare_i62`` in Revision B, and routed 23 nets again on
+M2 to M7. A comparison of each revision's 1.3 and 1.4 GDS files, layer by
+layer (``scripts/mask_diff.py``, ``make ECO=credit_err mask-diff``), finds
+these layers changed, and every other layer unchanged, the base layers, M1
+and V7 to M9 among them:
+
+======  ====================================================
+mask    change
+======  ====================================================
+V1      vias onto the spare pins and the moved pins
+M2      wires of the touched nets
+V2-V6   vias of the touched nets
+M3-M7   wires of the touched nets
+======  ====================================================
+
+The list is ``handoff/tern_cfl_credit_err/masks.tsv`` and
+``handoff/tern_cfl_revb_credit_err/masks.tsv``, with the area of each
+layer's difference. A chip team that holds the 1.3 masks remakes these
+twelve. The spare maps of 1.4 mark each used spare with its function in the
+column ``function`` (``free`` for the rest). Of the 737 spare gates and
+flops, 727 stay free in each revision: 65 islands are whole, the second
+island used keeps all but its ``OAI22``, and island i60 keeps its ``XOR2``
+and its ``BUFx2`` and nothing else, so the next fix near the register block
+takes its spares from the islands around it. With
+those ten spares used, the farthest logic cell lies 35.2 um from a free
+spare of some kind in the base (an ``OAI22``), against 24.1 um in 1.3; the
+spare check reports that reach on an ECO layout and does not hold it to
+25 um.

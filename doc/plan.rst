@@ -1126,6 +1126,126 @@ with the sums of their release runs R4 and R6 (run R7). Their sign-off
 verdicts stand in R4 and R6, because the lock now holds the 1.3 testbench
 (review finding P10).
 
+Release 1.4: metal-only ECO ``credit_err`` on the spares
+--------------------------------------------------------
+
+Release 1.4 adds the sticky flag ``CREDIT_ERR`` (``STATUS`` bit 3, W1C,
+reset 0, see the Tern-CFL interface) to both revisions as a metal-only ECO
+on their released 1.3 layouts. Only spare cells of 1.3 take the change:
+every cell of 1.3 keeps its master and place, and only metal and via layers
+change. The RTL on ``main``, the flow scripts of 1.3 and the constraints stay
+as they are, so that ``make`` still builds the 1.3 layouts with the sums of
+the 1.3 release notes; the change comes as ``eco/credit_err.patch``, which
+make applies to a copy of the RTL, the model, the model tests and the bench
+under ``build/tern_cfl_credit_err/src``.
+
+Function. The flag is set at the edge at which ``CREDIT_ERRORS`` counts a
+credit error, and a write of 1 to bit 3 clears it; an error and a clearing
+write on one edge leave it set. A ``clk`` reset clears it and a ``clk_reg``
+reset alone leaves it. In the RTL it is one flop of ``cfl_regs`` on the
+ungated ``clk``::
+
+   flag' = !rst & (credit_error | (flag & !(write_status & wdata[3])))
+
+and bit 3 of the ``STATUS`` read value.
+
+Nets of the layout. Synthesis merged ``credit_error`` (``crd_return`` AND
+``init_done`` AND no credit outstanding) into the enable of the
+``CREDIT_ERRORS`` clock gate, and the ``STATUS`` write select into
+``RESET_SEEN``'s next state, so neither is one net. The block file
+``flow/tern_cfl/credit_err.tcl`` finds each input by query, through buffers
+and inverters, never by a netlist index, and takes its polarity from the
+cells around it (review finding P15):
+
+=============  ==================================================================
+signal         query
+=============  ==================================================================
+``crd``,       the three inputs of the AND group of the ``CREDIT_ERRORS`` gate's
+``init``,      enable whose cone holds ``crd_return``, told apart by their
+``none_out``   sources (the port, ``init_done``, ``outstanding``); all true
+``status``,    the other two inputs of the AND group of ``RESET_SEEN``'s next
+``write``      state that holds write data bit 2; ``status`` is the one that the
+               read select comes from, ``write`` the write access
+``rst``        the other input of that group's NOR2 with write data bit 2,
+               traced to the ``clk`` reset synchronizer; true
+``status_n``   the read select beside ``RESET_SEEN``'s QN in an OR group of
+               ``read_hold[2]``'s next state; the complement, an odd number of
+               inverters from ``status``
+``data3_n``    QN of ``access_wdata[3]``; the complement
+``value_a2``   input A2 of the AOI21 that drives ``read_hold[3]``'s D, whose
+               input B is the port reset term (traced to the port reset
+               synchronizer); A1 AND A2 is the read value's complement
+=============  ==================================================================
+
+Mapping. One spare scan flop and nine spare gates; ``flag_n`` is the flop's
+QN, which also stays its scan link. ``hi`` and ``lo`` are the island's tie
+nets.
+
+===========  =======  ======================================  ====================================
+output       kind     inputs                                  function
+===========  =======  ======================================  ====================================
+``write_n``  NAND2    ``status``, ``write``                   NOT the ``STATUS`` write select
+``clear``    NOR2     ``write_n``, ``data3_n``                the clearing write
+``hold``     NOR2     ``flag_n``, ``clear``                   flag AND NOT clear
+``quiet_n``  NAND2    ``none_out``, ``init``                  NOT (none outstanding AND init_done)
+``quiet``    INV      ``quiet_n``                             none outstanding AND init_done
+``keep_n``   AOI22    ``crd``, ``quiet``; ``hold``, ``hi``    NOT (credit_error OR hold)
+``next``     OAI22    ``keep_n``, ``rst``; ``hi``, ``hi``     the flag's D
+``read_n``   OAI22    ``flag_n``, ``status_n``;               NOT (A2 AND NOT (flag AND select))
+                      ``value_a2``, ``lo``
+``read``     INV      ``read_n``                              the AOI21's new A2
+===========  =======  ======================================  ====================================
+
+The read term is merged ahead of the port reset term (review finding P13):
+the AOI21 computes NOT (A1 AND A2' OR port reset) with A2' = A2 AND NOT
+(flag AND select), which is (read value OR flag AND select) AND NOT port
+reset, so a port reset with the flag set and a ``STATUS`` read pending
+still loads 0, as the RTL does.
+
+ECO stage. ``flow/lib/spare_eco.tcl`` runs on each revision's 1.3 ``7_eco``
+database and stops unless its sum is release 1.3's. It takes each spare as
+the nearest free one of its kind to the mean place of ``RESET_SEEN``,
+``read_hold[3]`` and the ``CREDIT_ERRORS`` gate, where ``credit_error``
+already ends (review finding P14): islands i60 and i61 in the base, i60 and
+i62 in Revision B. Each spare input leaves its tie net, the tie cells stay,
+and the moved pin of the AOI21 takes its new net. A new net longer than
+100 um (half-perimeter), about 20 fF, stops the stage unless a spare
+``BUFx2`` drives it; the longest is 35.7 um. The touched nets (23 in each
+revision: the nine new nets, the design's nets that gain a load, the flop's
+QN, the AOI21's old A2 and the islands' tie nets) lose their wires and are
+routed again by incremental global and detailed routing on M2 to M7; no
+other wire changes (``scripts/def_wires.py`` against the 1.3 DEF). The
+layout is then extracted as sign-off extracts it. The stage writes the
+spares used with their functions, the connections, and the rerouted nets
+with the reason of each.
+
+Sign-off. ``signoff/tern_cfl_credit_err.toml`` and
+``signoff/tern_cfl_revb_credit_err.toml`` include the locked limits, sign
+the patched copy and prove each ECO layout against the one resynthesized
+patched netlist. ``[frozen]`` starts from the 1.3 layout's DEF (the sign-off
+command's OpenROAD reads no database of the flow's newer schema) and keeps
+the ports, pins, pin order, outline, clock tree and base layers, and the
+layers M1, V7, M8, V8 and M9; M2 to M7 and V1 to V6 change in both
+revisions, so no other layer is held. Goals: no cell added, removed,
+resized or moved, and at most 30 nets routed again. Sign-off's ``frozen``
+counts each new ``VIA12`` on a cell pin as a change of M1, although the M1
+mask stays the same, since the vias' M1 enclosures lie on the pins. That
+item stays open in ``signoff/pending`` as a fault of the command, and the
+own check ``masks`` stands in: a comparison of the 1.3 and 1.4 GDS files,
+layer by layer, which fails on a change of any layer but M2 to M7 and V1 to
+V6 (``scripts/mask_diff.py``). The masks that change from 1.3 to 1.4 are
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
+
+Verification. The bench's ``CREDIT_ERR`` checks run in existing runs
+(twelve, the most that the sign-off command allows), each against the model
+at its access edge: set by a return with nothing outstanding, sticky
+through traffic, cleared by a write of 1 and not by 0, set winning over a
+clear on one edge, cleared by ``rst_n`` in mid-traffic, kept through
+``rst_reg_n`` alone, and read in the first access after each reset.
+Coverage and mutants run on the patched copy. The scan chains are 1.3's,
+since the flop keeps its scan link, and the shift simulation runs through
+every chain of both ECO layouts.
+
 Protocol models
 ---------------
 
@@ -1287,3 +1407,5 @@ from a report, a review or a failing test, given in its commit message.
 Release 1.2 kept that RTL and carried ``LIST_DEPTH`` as a patch (Release 1.2:
 functional ECO ``list_depth``). The counter entered the RTL at commit
 ``b8e74ea``, with no other change to the RTL, and the RTL is frozen there.
+Release 1.4 keeps that RTL and carries ``CREDIT_ERR`` as a patch (Release
+1.4: metal-only ECO ``credit_err`` on the spares).
