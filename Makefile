@@ -482,16 +482,18 @@ release-1.3-layouts:
 
 release:
 	status=0; $(MAKE) --no-print-directory release-1.3-layouts || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff SIGNOFF_ARGS=--release \
+	  || status=1; \
 	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
 	  signoff SIGNOFF_ARGS=--release || status=1; \
 	sha256sum $(RELEASE_FILES) | tee $(RELEASE_SUMS); \
 	exit $$status
 
 # Both revisions' credit_err ECO layouts, one after the other, with every
-# view and record, as signoff-all does for the 1.3 layouts.
+# view and record, as signoff-all does for the 1.3 layouts. Each names its
+# build folder, because this make exports its own.
 signoff-eco-all:
-	status=0; $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) signoff || status=1; \
+	status=0; $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff || status=1; \
 	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) signoff || status=1; \
 	exit $$status
 
