@@ -701,7 +701,9 @@ and five findings came back. Release 1.3 answers them.
        5.046) then erases that edge when the same process next waits for a
        rising one. The cause lies in the testbench. It is a bench miss for
        the next functional release, since the bench is held, and the
-       release notes list it.
+       release notes list it. Release 1.4 fixes the bench: the random
+       run's pauses wait for at least one rising edge, and seeds 126, 173
+       and 190 run without a lost edge in Verilator 5.046 (run I17).
    * - I18
      - The backlog run gave 0.734 to 0.742 record per cycle against 0.772
        from the cycle model, and the difference was not traced. Either the

@@ -518,3 +518,12 @@ release 1.4 run.
      - 0
      - 5,315 (cells)
      - s13_b8_credit_err_signoff.rst
+   * - R9
+     - release 1.4 run, FAIL on frozen's M1 alone (tool row) for both ECO layouts
+     - +46.0, +63.6
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S13 and B8
+     - r9_release_1_4.rst
