@@ -353,13 +353,7 @@ foreach entry $eco_gates {
     reconnect $inst $pin $signal "$name/$pin"
   }
   set out [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-  set net [output_net $output]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $out connect $net
-  $inst setDoNotTouch $held
-  touch $net "new, output of $name ([$inst getName])"
-  lappend connections [list [$inst getName] [[$out getMTerm] getName] [$net getName] -]
+  reconnect $inst [[$out getMTerm] getName] $output "new, output of $name ([$inst getName])"
 }
 foreach entry [eco_moves] {
   lassign $entry inst_name pin signal reason
