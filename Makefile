@@ -418,13 +418,13 @@ signoff-ci:
 check-floorplan-revb:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
-# Every step runs, and the last line counts them.
 # the patched copy of the credit_err ECO: its model tests, design and bench
 signoff-ci-eco:
 	$(MAKE) --no-print-directory ECO=credit_err eco-source
 	python3 -m pytest -q build/$(BLOCK)_credit_err/src/tests/test_model.py
 	signoff run signoff/$(BLOCK)_credit_err.toml --only lock,design,bench --out build/signoff_ci_eco
 
+# Every step runs, and the last line counts them.
 CI_STEPS := test signoff-ci signoff-ci-eco place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
@@ -472,7 +472,6 @@ signoff-all:
 RELEASE_ECO := credit_err
 RELEASE_SUMS := build/release.sha256
 RELEASE_1_3_SUMS := runs/release_1_3.sha256
-RELEASE_1_3_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef))
 RELEASE_FILES = $(foreach name,$(BLOCK)_$(RELEASE_ECO) $(BLOCK)_revb_$(RELEASE_ECO),$(addprefix build/$(name)/8_eco.,odb def gds v spef))
 
 release-1.3-layouts:
