@@ -24,7 +24,10 @@ Its release run R9, `make release` from a clean clone with an empty
 both ECO layouts byte for byte as in the sign-off runs S13 and B8. With the
 release bars each ECO sign-off ended SIGNOFF FAIL on one item, `frozen`'s
 `layer/M1`, the `tool:` row below, with 31 checks passed, faults 4 of 4 and
-every own check passed. Later commits change documents only.
+every own check passed. Later commits change documents, tidy the
+Makefile (no rule changed) and route the spare ECO stage's output
+connections through its input procedure; both ECO stages, run again after
+that, wrote their layouts and reports byte for byte as in R9.
 
 Closed in 1.4: the ECO on both revisions, with `equiv` of both ECO layouts
 against the resynthesized patched RTL, no cell added, removed, resized or
