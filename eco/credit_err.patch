@@ -107,10 +107,19 @@ index e020c79..34015fa 100644
        14'd5: read_value = counter[1];
        14'd6: read_value = counter[2];
 diff --git a/tb/tern_cfl_tb.sv b/tb/tern_cfl_tb.sv
-index 3f8c1ae..ed725e3 100644
+index 3f8c1ae..b21ad96 100644
 --- a/tb/tern_cfl_tb.sv
 +++ b/tb/tern_cfl_tb.sv
-@@ -296,6 +296,22 @@ module tern_cfl_tb;
+@@ -213,6 +213,8 @@ module tern_cfl_tb;
+   int span_pending_max = 0;
+   bit nothing_popped = 1'b1;
+   bit return_at_ready = 1'b0;
++  // set once the emit is off and its window has drained, so OUTSTANDING equals held
++  bit emit_drained = 1'b0;
+ 
+   // register shadows
+   bit upd_en = 1'b1;
+@@ -296,6 +298,23 @@ module tern_cfl_tb;
    logic ready_seen = 1'b0;
    int unsigned ready_change_edge = 0;
  
@@ -129,11 +138,19 @@ index 3f8c1ae..ed725e3 100644
 +  int cerr_reads = 0;
 +  int cerr_judged = 0;
 +  int cerr_judged_set = 0;
++  int cerr_actions = 0;
 +
    // measurement window
    bit measuring = 1'b0;
    longint unsigned window_edges = 0;
-@@ -353,6 +369,11 @@ module tern_cfl_tb;
+@@ -347,12 +366,18 @@ module tern_cfl_tb;
+     rec_data_last = '0;
+     records_since_disable = WINDOW_MAX;
+     nothing_popped = 1'b1;
++    emit_drained = 1'b0;
+     if (depth_read_edge.size() > 0)
+       fail($sformatf("%0d reads of LIST_DEPTH in traffic not judged before a reset", depth_read_edge.size()));
+     depth_read_edge.delete();
      depth_read_value.delete();
      owed_up.delete();
      owed_down.delete();
@@ -145,7 +162,16 @@ index 3f8c1ae..ed725e3 100644
      clk_resets++;
    endfunction
  
-@@ -494,22 +515,95 @@ module tern_cfl_tb;
+@@ -438,6 +463,8 @@ module tern_cfl_tb;
+       if (records_since_disable > WINDOW_MAX)
+         fail($sformatf("record of slot %0d after EMIT_EN was cleared", s));
+     end
++    if (emit_drained)
++      fail($sformatf("record of slot %0d after the window drained with EMIT_EN clear", s));
+     if (n <= p || n > m) begin
+       fail($sformatf("record of slot %0d has count %0d, expected %0d to %0d", s, n, p + 1, m));
+       return;
+@@ -494,22 +521,98 @@ module tern_cfl_tb;
      last_record[s] = rec_data;
    endfunction
  
@@ -155,8 +181,9 @@ index 3f8c1ae..ed725e3 100644
 +  endfunction
 +
    // a credit return at edge e
-+  // A return that was judged a possible error leaves the next one in doubt
-+  // as well, since the credit that it took may have been the last.
++  // A return that was judged a possible error leaves the next ones in doubt
++  // as well, in the flag and in the CREDIT_ERRORS range, since the credit
++  // that it took may have been the last.
    function automatic void give_credit(int unsigned e);
      if (phase == PH_RESET || phase == PH_SWEEP)
        return;
@@ -166,10 +193,13 @@ index 3f8c1ae..ed725e3 100644
        return;
      end
      if (held > 0) begin
-+      if (out_debt > 0)
++      if (out_debt > 0) begin
++        ev_cer_hi++;
 +        note_credit_error(e, 1'b0);
++      end
        held--;
-     end else if (quiescent() || nothing_popped) begin
+-    end else if (quiescent() || nothing_popped) begin
++    end else if (quiescent() || nothing_popped || emit_drained) begin
        ev_cer_lo++;
        ev_cer_hi++;
 +      note_credit_error(e, 1'b1);
@@ -241,7 +271,7 @@ index 3f8c1ae..ed725e3 100644
      end
    endfunction
  
-@@ -577,6 +671,7 @@ module tern_cfl_tb;
+@@ -577,6 +680,7 @@ module tern_cfl_tb;
        ready_delay = e - phase_edge;
        phase = PH_RUN;
        phase_edge = e;
@@ -249,7 +279,7 @@ index 3f8c1ae..ed725e3 100644
        idle_run = 0;
        ready_low_run = 0;
        if (return_at_ready) begin
-@@ -727,6 +822,7 @@ module tern_cfl_tb;
+@@ -727,6 +831,7 @@ module tern_cfl_tb;
      int pending_min;
      int pending_max;
      int unsigned resets;
@@ -257,7 +287,7 @@ index 3f8c1ae..ed725e3 100644
    } snap_t;
  
    function automatic snap_t snapshot();
-@@ -742,6 +838,7 @@ module tern_cfl_tb;
+@@ -742,6 +847,7 @@ module tern_cfl_tb;
      s.pending_min = span_pending_min;
      s.pending_max = span_pending_max;
      s.resets = clk_resets;
@@ -265,7 +295,7 @@ index 3f8c1ae..ed725e3 100644
      return s;
    endfunction
  
-@@ -927,6 +1024,17 @@ module tern_cfl_tb;
+@@ -927,6 +1033,17 @@ module tern_cfl_tb;
          reg_write = 1'($urandom);
          job_done = rst_reg_n === 1'b1;
        end
@@ -283,7 +313,7 @@ index 3f8c1ae..ed725e3 100644
        if (job_check && job_write)
          after_write(job_addr, job_wdata, job_done, job_at_req, job_at_ack);
        else if (job_check && job_done)
-@@ -989,8 +1097,25 @@ module tern_cfl_tb;
+@@ -989,8 +1106,25 @@ module tern_cfl_tb;
          depth_hi = at_ack.pending_max + WINDOW_MAX;
          if (depth < depth_lo || depth > depth_hi)
            fail($sformatf("STATUS.LIST_DEPTH reads %0d, expected %0d to %0d", depth, depth_lo, depth_hi));
@@ -310,7 +340,15 @@ index 3f8c1ae..ed725e3 100644
        end
        default: begin
          if (value !== '0)
-@@ -1050,6 +1175,8 @@ module tern_cfl_tb;
+@@ -1042,6 +1176,7 @@ module tern_cfl_tb;
+     if (word == A_CONTROL && value[1]) begin
+       emit_en = 1'b1;
+       nothing_popped = 1'b0;
++      emit_drained = 1'b0;
+     end
+   endfunction
+ 
+@@ -1050,6 +1185,8 @@ module tern_cfl_tb;
      int c;
      word = {addr[15:2], 2'b00};
      c = counter_of(addr);
@@ -319,7 +357,7 @@ index 3f8c1ae..ed725e3 100644
      if (!done) begin
        shadow_unsure = 1'b1;
        ctrl_busy = 1'b0;
-@@ -1307,6 +1434,7 @@ module tern_cfl_tb;
+@@ -1307,6 +1444,7 @@ module tern_cfl_tb;
  
      $display("%s: %0d cycles, %0d updates, %0d records, %0d register accesses, upd_ready exact in %0d cycles",
               test_name, cycle, ev_accepted, ev_records, job_served, exact_cycles);
@@ -328,10 +366,10 @@ index 3f8c1ae..ed725e3 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/tern_cfl_tb_runs.svh b/tb/tern_cfl_tb_runs.svh
-index 100f4f4..c6fece6 100644
+index 100f4f4..7829372 100644
 --- a/tb/tern_cfl_tb_runs.svh
 +++ b/tb/tern_cfl_tb_runs.svh
-@@ -829,6 +829,59 @@ task automatic settle_credit_errors();
+@@ -829,6 +829,132 @@ task automatic settle_credit_errors();
    reg_write_word(A_CREDIT_ERRORS, 0);
  endtask
  
@@ -388,10 +426,83 @@ index 100f4f4..c6fece6 100644
 +  crd_mode = CRD_PROMPT;
 +endtask
 +
++// one aligned STATUS access with a credit error at its access edge plus offset
++// Nothing may be outstanding, so that the return is an error. The read, or
++// the read that follows a write, is judged against the bench's model.
++task automatic credit_error_at_access(bit write, logic [31:0] wdata, int offset);
++  logic [31:0] value;
++  int unsigned sample_edge;
++  job_sample_edge = 0;
++  fork
++    aligned_job(write, A_STATUS, wdata, value, sample_edge);
++    begin
++      wait (job_sample_edge != 0);
++      crd_pulse.push_back(job_sample_edge + access_offset + offset);
++    end
++  join
++  tick(4);
++  if (write)
++    reg_check(A_STATUS);
++endtask
++
++// credit errors in traffic
++// With the emit off and its window drained, OUTSTANDING is the number of
++// credits that the bench holds. They come back on close edges and errors
++// follow. With close set, one error comes on the edge after the last credit.
++// Then an error meets a clearing write and a read near their access edges,
++// and a write of 0 to the flag follows.
++task automatic credit_errors_in_traffic(bit close, int write_offset, int read_offset);
++  int count;
++  int unsigned next;
++  if (access_offset < 0)
++    find_access_offset();
++
++  // flag clear, credits held, emit off
++  reg_write_word(A_STATUS, {28'($urandom), 1'b1, 3'($urandom)});
++  if (limit == 0)
++    reg_write_word(A_CREDIT_LIMIT, 1 + rnd(24));
++  crd_mode = CRD_HOLD;
++  pause(rnd(60));
++  reg_write_word(A_CONTROL, 32'h1);
++  while (quiet_records < 32)
++    tick();
++  emit_drained = 1'b1;
++  crd_due.delete();
++
++  // held credits back, then errors
++  count = held;
++  next = cycle + 3;
++  for (int i = 0; i < count; i++) begin
++    crd_pulse.push_back(next);
++    next += (close || i + 1 == count || rnd(4) != 0) ? 1 : 2;
++  end
++  if (!close && rnd(3) == 0)
++    next += 1 + rnd(3);
++  repeat (close ? 1 : 1 + rnd(3)) begin
++    crd_pulse.push_back(next);
++    next += 1 + rnd(3);
++  end
++  until_past(next);
++  reg_check(A_STATUS);
++
++  // an error near a clearing write, and near a read of the clear flag
++  credit_error_at_access(1'b1, {28'($urandom), 1'b1, 3'($urandom)}, write_offset);
++  reg_write_word(A_STATUS, 32'h8);
++  credit_error_at_access(1'b0, 32'h0, read_offset);
++  reg_check(A_STATUS);
++
++  // a write of 0 leaves the flag set
++  reg_write_word(A_STATUS, {28'($urandom), 1'b0, 3'($urandom)});
++  reg_check(A_STATUS);
++  crd_mode = CRD_PROMPT;
++  reg_write_word(A_CONTROL, 32'h3);
++  cerr_actions++;
++endtask
++
  // credit limit changes, returns with nothing outstanding, returns on record edges
  task automatic run_credit();
    logic [31:0] value;
-@@ -896,6 +949,7 @@ task automatic run_credit();
+@@ -896,6 +1022,7 @@ task automatic run_credit();
    if (held != 0)
      fail($sformatf("bench holds %0d credits", held));
    reg_read(A_CREDIT_ERRORS, errors_before);
@@ -399,7 +510,7 @@ index 100f4f4..c6fece6 100644
    for (int i = 0; i < 3; i++) begin
      crd_pulse.push_back(cycle + 2);
      tick(5);
-@@ -907,6 +961,8 @@ task automatic run_credit();
+@@ -907,6 +1034,8 @@ task automatic run_credit();
    reg_read(A_STATUS, value);
    if (value[15:8] != 0)
      fail($sformatf("OUTSTANDING %0d after returns with nothing outstanding", value[15:8]));
@@ -408,7 +519,35 @@ index 100f4f4..c6fece6 100644
  
    // a return on the edge at which the empty-list path reserves the credit
    reg_write_word(A_CREDIT_LIMIT, 1);
-@@ -946,6 +1002,7 @@ task automatic run_credit();
+@@ -915,6 +1044,7 @@ task automatic run_credit();
+     logic [31:0] status;
+     bit counted;
+     settle_credit_errors();
++    reg_write_word(A_STATUS, 32'h8);
+     t = cycle + 6;
+     probe_id = hist.size();
+     until_edge(t);
+@@ -927,14 +1057,16 @@ task automatic run_credit();
+ 
+     // the fast path reserves on its write edge, one before rec_valid rises, and a return is judged before its edge
+     counted = k < last_latency;
+-    if (value !== 32'(counted) || status[15:8] != 8'(counted))
+-      fail($sformatf("return %0d cycles after an update with a %0d-cycle record: CREDIT_ERRORS %0d, OUTSTANDING %0d",
+-                     k, last_latency, value, status[15:8]));
++    if (value !== 32'(counted) || status[15:8] != 8'(counted) || status[3] !== counted)
++      fail($sformatf("return %0d cycles after an update with a %0d-cycle record: CREDIT_ERRORS %0d, OUTSTANDING %0d, CREDIT_ERR %b",
++                     k, last_latency, value, status[15:8], status[3]));
+     held = status[15:8];
+     out_debt = 0;
+     if (held > 0)
+       release_held();
+   end
++  make_credit_error();
++  expect_credit_err(1'b1, "after a return with nothing outstanding");
+   settle_credit_errors();
+ 
+   // emit disabled with slots pending: credits still come back, no new pops
+@@ -946,6 +1078,7 @@ task automatic run_credit();
    wait_stim();
    tick(60);
    expect_depth("with the emit off");
@@ -416,7 +555,7 @@ index 100f4f4..c6fece6 100644
    reg_write_word(A_CONTROL, 32'h3);
    finish_run();
  endtask
-@@ -1089,6 +1146,20 @@ task automatic run_regport();
+@@ -1089,6 +1222,20 @@ task automatic run_regport();
    reg_expect(A_CREDIT_ERRORS, 32'h0100_0000);
    reg_expect(A_INDEX_ERRORS, 32'h0);
  
@@ -437,7 +576,7 @@ index 100f4f4..c6fece6 100644
    // a counter written in the cycle it counts
    crd_mode = CRD_HOLD;
    counter_write_race(A_CREDIT_ERRORS, 1'b0);
-@@ -1180,6 +1251,7 @@ task automatic run_reset_clk();
+@@ -1180,6 +1327,7 @@ task automatic run_reset_clk();
    bit ready_pulse;
  
    // list and credits loaded when the reset comes, updates still arriving
@@ -445,7 +584,7 @@ index 100f4f4..c6fece6 100644
    setup_emit(8, CRD_HOLD);
    for (int i = 0; i < 300; i++)
      send(rnd(SLOTS), rnd(4) == 0 ? 1 : 0);
-@@ -1190,6 +1262,7 @@ task automatic run_reset_clk();
+@@ -1190,6 +1338,7 @@ task automatic run_reset_clk();
    reg_write_word(A_STATUS, 32'h4);
    for (int i = 0; i < 400; i++)
      send(i < 200 ? (i * 5) % SLOTS : rnd(SLOTS));
@@ -453,7 +592,7 @@ index 100f4f4..c6fece6 100644
    tick(60);
    rst_n = 1'b0;
    crd_pulse.push_back(cycle + 6);
-@@ -1217,6 +1290,8 @@ task automatic run_reset_clk();
+@@ -1217,6 +1366,8 @@ task automatic run_reset_clk();
    reg_read(A_STATUS, value);
    if (value[2:0] !== 3'b101 || value[15:8] != 0)
      fail($sformatf("STATUS %h after the reset with updates pending", value));
@@ -462,7 +601,7 @@ index 100f4f4..c6fece6 100644
  
    // the reset cleared the slots owed before it, and the emit is off
    if (value[26:16] != pending_slots)
-@@ -1232,6 +1307,8 @@ task automatic run_reset_clk();
+@@ -1232,6 +1383,8 @@ task automatic run_reset_clk();
    reg_read(A_STATUS, value);
    if (value[2:0] !== 3'b001)
      fail($sformatf("STATUS %h after clearing RESET_SEEN", value));
@@ -471,7 +610,24 @@ index 100f4f4..c6fece6 100644
  
    // slots dirty before the reset are pushed again by new updates
    setup_emit(255, CRD_PROMPT, 4);
-@@ -1272,6 +1349,10 @@ task automatic run_reset_clk();
+@@ -1253,7 +1406,15 @@ task automatic run_reset_clk();
+       reg_access(1'b0, A_UPD_ACCEPTED, 32'h0, value, done, at_req, at_ack);
+       begin
+         wait (reg_req === 1'b1);
+-        tick(k);
++        if (k > 0) begin
++          tick(k);
++        end else begin
++          // a quarter period on, past the fall if clk is high, because a
++          // wait for a rising edge begun on a falling edge can lose that fall
++          if (clk === 1'b1)
++            @(negedge clk);
++          #(quarter_ns);
++        end
+         rst_n = 1'b0;
+         tick(5);
+         rst_n = 1'b1;
+@@ -1272,6 +1433,10 @@ task automatic run_reset_clk();
    expect_depth("at idle after the resets");
  
    // first cycle after the reset: an access, an update and a credit return
@@ -482,7 +638,7 @@ index 100f4f4..c6fece6 100644
    for (int i = 0; i < 40; i++)
      send(rnd(SLOTS));
    rst_n = 1'b0;
-@@ -1281,10 +1362,13 @@ task automatic run_reset_clk();
+@@ -1281,10 +1446,13 @@ task automatic run_reset_clk();
    reg_read(A_STATUS, value);
    if (value[26:16] != 0)
      fail($sformatf("LIST_DEPTH %0d in the first access after the reset", value[26:16]));
@@ -496,7 +652,7 @@ index 100f4f4..c6fece6 100644
  
    test_mode_resets();
    setup_emit(255, CRD_PROMPT, 4);
-@@ -1294,6 +1378,7 @@ endtask
+@@ -1294,6 +1462,7 @@ endtask
  // rst_reg_n alone
  task automatic run_reset_reg();
    logic [31:0] value;
@@ -504,7 +660,7 @@ index 100f4f4..c6fece6 100644
    setup_emit(32, CRD_PROMPT, 5);
    for (int i = 0; i < 4000; i++)
      send(rnd(SLOTS), rnd(3) == 0 ? rnd(3) : 0);
-@@ -1344,6 +1429,7 @@ task automatic run_reset_reg();
+@@ -1344,6 +1513,7 @@ task automatic run_reset_reg();
    rst_reg_n = 1'b0;
    tick(30);
    rst_reg_n = 1'b1;
@@ -512,6 +668,68 @@ index 100f4f4..c6fece6 100644
    check_all_registers();
    expect_depth("after rst_reg_n");
  
+@@ -1364,9 +1534,13 @@ task automatic pause(int n);
+   tick(n > 0 ? n : 1);
+ endtask
+ 
+-// random traffic, limits, enables and register reads
++// random traffic, limits, enables, credit errors and register accesses
++// Two of the credit error actions are placed at a third and two thirds of
++// the stream, with the errors on the access edges.
+ task automatic run_random();
+   bit stream_done;
++  int stream_length;
++  int edge_actions;
+   if (seed == 1) begin
+     load_stream("tests/cases/mix_updates.hex", MIX_UPDATES);
+     for (int i = 0; i < stim.size(); i++)
+@@ -1384,6 +1558,8 @@ task automatic run_random();
+     end
+   end
+   setup_emit(1 + rnd(32), CRD_PROMPT, 1 + rnd(12));
++  stream_length = stim.size();
++  edge_actions = 0;
+   stream_done = 1'b0;
+   fork
+     begin
+@@ -1391,7 +1567,12 @@ task automatic run_random();
+       stream_done = 1'b1;
+     end
+     while (!stream_done) begin
+-      case (rnd(8))
++      if (edge_actions < 2 && stim.size() * 3 < stream_length * (2 - edge_actions)) begin
++        credit_errors_in_traffic(1'b1, 0, 0);
++        edge_actions++;
++        continue;
++      end
++      case (rnd(10))
+         0: reg_write_word(A_CREDIT_LIMIT, rnd(3) == 0 ? 255 : rnd(24));
+         1: begin
+           reg_write_word(A_CONTROL, 32'h1);
+@@ -1411,6 +1592,11 @@ task automatic run_random();
+           crd_mode = CRD_PROMPT;
+         end
+         4: reg_write_word(COUNTER_ADDR[rnd(4)], $urandom);
++        5: credit_errors_in_traffic(1'b0, int'(rnd(5)) - 2, int'(rnd(5)) - 2);
++        6: begin
++          reg_write_word(A_STATUS, $urandom);
++          reg_check(A_STATUS);
++        end
+         default: begin
+           check_all_registers();
+           depth_in_traffic();
+@@ -1423,6 +1609,11 @@ task automatic run_random();
+   $display("%0d reads of LIST_DEPTH in traffic, up to %0d records owed", depth_reads_judged, depth_read_max);
+   if (depth_reads_judged == 0)
+     fail("no read of LIST_DEPTH in traffic");
++  $display("%0d credit error actions in traffic", cerr_actions);
++  if (edge_actions < 2)
++    fail($sformatf("%0d of 2 credit error actions with errors on the access edges", edge_actions));
++  if (cerr_judged != cerr_reads)
++    fail($sformatf("CREDIT_ERR judged in %0d of %0d STATUS reads", cerr_judged, cerr_reads));
+   if (seed == 1)
+     compare_with_file("tests/cases/mix_images.hex");
+ endtask
 diff --git a/tests/test_model.py b/tests/test_model.py
 index a521c50..b71f330 100644
 --- a/tests/test_model.py
