@@ -18,7 +18,7 @@ S12 and B7 the sign-off of the 1.3 layouts, and R8 the release 1.3 run.
 I22 wrote both ECO change lists again, with the sums of their layouts, and
 ran the ECO stage on them. E2 holds the trials of the spare-cell ECO stage
 of release 1.4, S13 and B8 the sign-off of its two layouts, and R9 the
-release 1.4 run.
+release 1.4 run. W2 holds the trials of the ``credit_err`` patch's bench.
 
 .. list-table::
    :header-rows: 1
@@ -527,3 +527,12 @@ release 1.4 run.
      - 0
      - as S13 and B8
      - r9_release_1_4.rst
+   * - W2
+     - bench of the ``credit_err`` patch, with three planted faults and the read-after-edge variant
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - w2_credit_err_bench.rst
