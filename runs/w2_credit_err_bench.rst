@@ -118,8 +118,8 @@ Left open
   that the specification does not state.
 * The general read check judges 11 of 12 ``STATUS`` reads in
   ``test=reset_clk`` and 15 of 20 in ``test=credit``. The first read after
-  a reset and the reads around returns in doubt are covered by explicit
-  checks.
+  a reset and the reads around returns in doubt are judged by explicit
+  checks alone.
 * A lost reset of the flag fails one run, ``test=reset_clk``.
 * Not run: the project's simulator on the new bench, the gate-level runs,
   and sign-off's ``faults`` check with the two new entries, which the

@@ -1,10 +1,11 @@
 #!/bin/sh
 set -eu
 
-release=${1:?usage: scripts/rebuild_release.sh 1.1|1.2}
+release=${1:?usage: scripts/rebuild_release.sh 1.1|1.2|1.4}
 case $release in
     1.1) commit=ce283b3 ;;
     1.2) commit=4f2204f ;;
+    1.4) commit=3fdf1c3 ;;
     *) echo "rebuild_release.sh: no release $release" >&2; exit 2 ;;
 esac
 : "${FLOW_HOME:?rebuild_release.sh: FLOW_HOME must name the flow installation}"
@@ -45,6 +46,18 @@ if [ "$release" = 1.2 ]; then
     build ECO=list_depth BUILD_DIR=build/tern_cfl_list_depth eco-logic gds build/tern_cfl_list_depth/8_eco.v
     build ECO=list_depth REVISION=revb BUILD_DIR=build/tern_cfl_revb_list_depth \
         eco-logic gds build/tern_cfl_revb_list_depth/8_eco.v
+fi
+
+# credit_err ECO layouts on the 1.3 layouts, which are compared with the
+# sums of release 1.3 on the way
+if [ "$release" = 1.4 ]; then
+    (cd "$tree" && grep -v '^#' "$top/runs/release_1_3.sha256" | sha256sum -c -) || {
+        echo "rebuild $release: the 1.3 layouts differ from release 1.3's sums"
+        exit 1
+    }
+    build ECO=credit_err BUILD_DIR=build/tern_cfl_credit_err eco-spares gds build/tern_cfl_credit_err/8_eco.v
+    build ECO=credit_err REVISION=revb BUILD_DIR=build/tern_cfl_revb_credit_err \
+        eco-spares gds build/tern_cfl_revb_credit_err/8_eco.v
 fi
 
 # comparison with the release run's sums
