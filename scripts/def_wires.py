@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
@@ -85,7 +86,7 @@ def read_net(words, path):
     if attributes and attributes[-1] == ";":
         attributes.pop()
     digest = hashlib.sha1("\n".join(sorted(segments)).encode()).hexdigest()
-    return name, (tuple(sorted(connections)), tuple(attributes), digest, len(segments))
+    return name, (tuple(sorted(connections)), tuple(attributes), digest, len(segments), tuple(sorted(segments)))
 
 
 def read_component(words, path):
@@ -155,6 +156,26 @@ def compare_components(old, new, fill):
             "moved": split(moved, new), "resized": split(resized, new)}
 
 
+def piece_names(piece):
+    """The layer and via names of a routing piece, without its points and
+    the RECT and MASK keywords."""
+    names = []
+    for word in piece.split():
+        if word in ("(", ")", "*", "RECT", "MASK", ";") or re.fullmatch(r"-?\d+", word):
+            continue
+        names.append(word)
+    return names
+
+
+def moved_layers(before, after):
+    """Names in the routing pieces that a net lost or gained."""
+    old, new = Counter(before[4]), Counter(after[4])
+    names = set()
+    for piece in list((old - new).elements()) + list((new - old).elements()):
+        names.update(piece_names(piece))
+    return names
+
+
 def read_allowed(path):
     path = Path(path)
     if not path.is_file():
@@ -182,6 +203,9 @@ def main():
     parser.add_argument("before", help="DEF before the change")
     parser.add_argument("after", help="DEF after the change")
     parser.add_argument("--allowed", help="nets that may change, one a line; any other change fails")
+    parser.add_argument("--neighbours-on", nargs="+", metavar="NAME", default=[],
+                        help="layers and vias on which a net outside the list may change its wire alone, "
+                             "as the router moves a neighbour")
     parser.add_argument("--fill", default=FILL_MASTERS, help="masters counted as fill (regular expression)")
     args = parser.parse_args()
 
@@ -221,6 +245,16 @@ def main():
         print(f"def_wires: FAIL {len(unknown)} allowed nets are in neither DEF")
         return 1
     outside = sorted(name for name in list(changed) + added + removed if name not in allowed)
+    neighbours = []
+    if args.neighbours_on:
+        for name in outside:
+            if changed.get(name) == ["wires"]:
+                names = moved_layers(before["NETS"][name], after["NETS"][name])
+                if names <= set(args.neighbours_on):
+                    neighbours.append(f"{name} ({', '.join(sorted(names))})")
+        moved = {entry.split()[0] for entry in neighbours}
+        outside = [name for name in outside if name not in moved]
+        listing("moved neighbour", neighbours)
     listing("changed outside the allowed list", outside)
     bad_special = sorted(special) + special_added + special_removed
     if outside or bad_special:
@@ -228,7 +262,8 @@ def main():
               f"{len(bad_special)} special nets changed")
         return 1
     unchanged = len(before["NETS"]) - len(changed) - len(removed)
-    print(f"def_wires: PASS every change is on the {len(allowed)} allowed nets, {unchanged} nets unchanged")
+    moved_text = f" and {len(neighbours)} neighbours moved on {' '.join(args.neighbours_on)}" if args.neighbours_on else ""
+    print(f"def_wires: PASS every change is on the {len(allowed)} allowed nets{moved_text}, {unchanged} nets unchanged")
     return 0
 
 

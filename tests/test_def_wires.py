@@ -167,3 +167,33 @@ def test_missing_file_fails(tmp_path):
     result = run(tmp_path / "none.def", write(tmp_path / "b.def", AFTER))
     assert result.returncode == 2
     assert "missing file" in result.stdout
+
+
+# a neighbour that the router moved on M2 alone, and one that it moved on M3
+NEIGHBOUR_M2 = AFTER.replace("+ ROUTED M2 ( 0 4000 ) ( 5000 * )", "+ ROUTED M2 ( 0 4000 ) ( 4900 * )")
+NEIGHBOUR_M3 = AFTER.replace("+ ROUTED M2 ( 0 4000 ) ( 5000 * )\n      NEW M2 ( 5000 4000 ) VIA12",
+                             "+ ROUTED M2 ( 0 4000 ) ( 5000 * )\n      NEW M3 ( 5000 4000 ) ( * 4100 )\n"
+                             "      NEW M2 ( 5000 4000 ) VIA12")
+
+
+def test_neighbour_moved_on_the_layers_passes(tmp_path):
+    result = run(write(tmp_path / "a.def", BEFORE), write(tmp_path / "b.def", NEIGHBOUR_M2),
+                 "--allowed", write(tmp_path / "allowed.nets", "n1\neco_net1\n"), "--neighbours-on", "M2", "VIA12")
+    assert result.returncode == 0, result.stdout
+    assert "moved neighbour: din (M2)" in result.stdout
+    assert "and 1 neighbours moved on M2 VIA12" in result.stdout
+
+
+def test_neighbour_moved_on_another_layer_fails(tmp_path):
+    result = run(write(tmp_path / "a.def", BEFORE), write(tmp_path / "b.def", NEIGHBOUR_M3),
+                 "--allowed", write(tmp_path / "allowed.nets", "n1\neco_net1\n"), "--neighbours-on", "M2", "VIA12")
+    assert result.returncode == 1
+    assert "changed outside the allowed list: din" in result.stdout
+
+
+def test_neighbour_with_new_pins_fails(tmp_path):
+    moved = NEIGHBOUR_M2.replace("- din ( PIN din ) ( u_b A )", "- din ( PIN din ) ( eco_hold1 A )")
+    result = run(write(tmp_path / "a.def", BEFORE), write(tmp_path / "b.def", moved),
+                 "--allowed", write(tmp_path / "allowed.nets", "n1\neco_net1\n"), "--neighbours-on", "M2", "VIA12")
+    assert result.returncode == 1
+    assert "changed outside the allowed list: din" in result.stdout
