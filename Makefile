@@ -52,7 +52,7 @@ FINAL_FILES := flow/lib/finish.tcl flow/lib/extract.tcl
 ECO_FILES := flow/lib/eco.tcl flow/lib/layout_sum.tcl flow/$(BLOCK)/eco.tcl
 # A functional or spare-cell ECO's stage and settings serve its own build
 # alone.
-ECO_LOGIC_FILES := flow/lib/eco_logic.tcl flow/lib/spare_eco.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
+ECO_LOGIC_FILES := flow/lib/eco_logic.tcl flow/lib/spare_eco.tcl flow/lib/wires.tcl $(patsubst eco/%.mk,flow/$(BLOCK)/%.tcl,$(wildcard eco/*.mk))
 PLACE_FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINAL_FILES) $(ECO_FILES) $(ECO_LOGIC_FILES) flow/lib/report%.tcl \
   flow/lib/picture.tcl flow/lib/views.tcl,$(FLOW_FILES))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)

@@ -1,9 +1,9 @@
-# metal-only ECO credit_err (release 1.4)
+# metal-only ECO credit_err
 # The patch is applied to a copy of the sources in the base ECO's build
 # folder, and that copy is synthesized with the project's synthesis script,
 # for sign-off's equivalence check. Each revision then connects spare cells
 # of its 1.3 layout (7_eco) to build the change (8_eco): no cell is added,
-# removed, resized or moved, and only metal and via layers change. The 1.3
+# removed, resized or moved, and only M2 to M4 and the vias V1 to V3 change. The 1.3
 # sources, flow and layouts stay as they are.
 CREDIT_ERR_DIR := build/$(BLOCK)_credit_err
 CREDIT_ERR_SRC := $(CREDIT_ERR_DIR)/src
@@ -51,23 +51,28 @@ endif
 
 # ECO stage
 # The stage stops unless its start database is release 1.3's.
-INPUTS_spare_eco = $(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef flow/lib/spare_eco.tcl \
+INPUTS_spare_eco = $(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef flow/lib/spare_eco.tcl flow/lib/wires.tcl \
   flow/$(BLOCK)/$(ECO).tcl flow/lib/extract.tcl $(SDC_FILES) $(STAGE_COMMON) $(ROUTE_FILES) $(ROUTE_HOOKS) \
   $(PNR_FILES) $(wildcard tools/final_timing.tcl)
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/spare_eco.sha256
 	ECO_NAME=$(ECO) ECO_START=$(ECO_START_DIR) $(PNR) spare_eco
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/reports/$(ECO).nets \
-  $(BUILD_DIR)/reports/$(ECO).spares.tsv $(BUILD_DIR)/reports/$(ECO).nets.tsv: $(BUILD_DIR)/8_eco.odb
+  $(BUILD_DIR)/reports/$(ECO).spares.tsv $(BUILD_DIR)/reports/$(ECO).nets.tsv \
+  $(BUILD_DIR)/reports/$(ECO).connections.tsv: $(BUILD_DIR)/8_eco.odb
 	@test -f $@
 
 eco-spares: $(BUILD_DIR)/8_eco.odb
 
-# Only the touched nets' wires may differ from the start layout's.
+# Only the touched nets' wires may differ from the start layout's, and
+# those of neighbours that the router moved, on M2 to M4 and their vias
+# alone, with no via on a cell pin.
 ECO_WIRES = $(BUILD_DIR)/reports/eco.wires.txt
+ECO_NEIGHBOUR_LAYERS := M2 M3 M4 VIA23 VIA34
 $(ECO_WIRES): $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/reports/$(ECO).nets scripts/def_wires.py
 	python3 scripts/def_wires.py $(ECO_START_DIR)/7_eco.def $(BUILD_DIR)/8_eco.def \
-	  --allowed $(BUILD_DIR)/reports/$(ECO).nets > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	  --allowed $(BUILD_DIR)/reports/$(ECO).nets --neighbours-on $(ECO_NEIGHBOUR_LAYERS) > $@.new \
+	  || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
 
@@ -79,7 +84,18 @@ SCAN_CHAIN_FILE := $(ECO_START_DIR)/reports/place.scan_chains.tsv
 ifneq ($(REVISION),base)
 SCAN_CHAIN_FILE := $(BASE_DIR)/reports/place.scan_chains.tsv
 endif
-SIGNOFF_INPUTS = $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v $(MASKS)
+SIGNOFF_INPUTS = $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v $(MASKS) \
+  $(ECO_EXCEPT)
+
+# sign-off's exceptions: every net that gains or loses a cell pin, from the
+# stage's list of connections. make ECO=credit_err eco-except writes the
+# committed copy, which sign-off holds equal to this one.
+ECO_EXCEPT = $(BUILD_DIR)/reports/except.toml
+$(ECO_EXCEPT): $(BUILD_DIR)/reports/$(ECO).connections.tsv scripts/eco_except.py
+	python3 scripts/eco_except.py $< -o $@
+
+eco-except: $(ECO_EXCEPT)
+	cp $< signoff/$(CONFIG_NAME)_except.toml
 
 # hold cells of the ECO layout: the flow's, as in the start layout's last
 # hold repair, and the 1.3 ECO stage's, as its report lists them. The spare
@@ -90,7 +106,7 @@ HOLD_ECO_REPORT = $(ECO_START_DIR)/reports/eco.rpt
 # Revision B's chains are the base ECO layout's.
 BASE_NETLIST := build/$(BLOCK)_$(ECO)/$(LAYOUT).v
 
-.PHONY: eco-source eco-synth eco-spares
+.PHONY: eco-source eco-synth eco-spares eco-except
 CHAIN_REFERENCE := $(if $(filter-out base,$(REVISION)),--same-as $(BASE_NETLIST))
 
 # masks that change from 1.3
@@ -113,11 +129,11 @@ $(MASKS): $(ECO_START_DIR)/7_eco.gds $(BUILD_DIR)/$(LAYOUT).gds scripts/mask_dif
 
 mask-diff: $(MASKS)
 
-# Own check masks: only the signal layers M2 to M7 and the vias V1 to V6
-# may change, so the base layers, M1 and the power layers V7 to M9 stay as
-# in 1.3. It stands in for sign-off's frozen layer M1, which counts a new
-# via on a pin as a change of M1 (signoff/pending).
-MASKS_MAY_CHANGE := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+# Own check masks: only M2 to M4 and the vias V1 to V3 may change, so the
+# base layers, M1 and every layer from V4 up stay as in 1.3. It holds M1 on
+# the nets that sign-off's frozen layers leave out, whose vias land on cell
+# pins.
+MASKS_MAY_CHANGE := M2 M3 M4 V1 V2 V3
 OWN_CHECKS += masks
 check-masks:
 	$(call own_check,masks,$(BUILD_DIR)/$(LAYOUT).gds,\

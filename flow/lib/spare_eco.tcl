@@ -2,16 +2,24 @@
 # Builds a change of logic from the spare islands of a signed-off layout
 # alone: spare inputs leave their tie nets for nets of the design, spare
 # outputs drive new nets, and an existing pin may move to a new net. No cell
-# is added, removed, resized or moved, so only metal and via masks change.
+# is added, removed, resized or moved, and every wire that the change does
+# not need stays, so only the masks of a few low layers change.
 # The block file flow/$block/$eco_name.tcl names the nets by query and the
-# connections; this stage finds the spares, makes the connections, routes
-# the touched nets again and extracts the result as sign-off does.
+# connections; this stage chooses the spares by trial routes, makes the
+# connections, routes them on the change's layers and extracts the result
+# as sign-off does.
 #
 # Settings that the block file gives:
 #   eco_start_sums   revision -> sha256 of the start database (7_eco.odb)
 #   eco_anchor       instance names whose mean place the spares are taken by
 #   eco_gates        {name kind {pin signal ...} output} for each spare gate
 #   eco_flop         {name {pin signal ...} output}, a spare flop
+#   eco_layers       the layers on which wire may be added or trimmed, from
+#                    the lowest routing layer up; vias on cell pins go with
+#                    them
+#   eco_pin_clearance_um  islands this close to a port pin are left out
+#   eco_trials       spares of a kind tried, nearest first, before the stage
+#                    stops
 #   eco_max_fanout_um  a new net longer than this (half-perimeter) stops the
 #                    stage, unless a spare buffer drives it
 # and the procedures eco_signals, which returns a dict of signal name ->
@@ -42,6 +50,7 @@ set stage_input ../[file tail $start_dir]/7_eco.odb
 set stage_corners {slow fast}
 source flow/lib/setup.tcl
 source flow/lib/util.tcl
+source flow/lib/wires.tcl
 source flow/lib/report_clock.tcl
 source flow/lib/report_timing.tcl
 set ::clock_tree_built 1
@@ -228,24 +237,52 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# the nearest free spare of a kind to a point, not yet taken
-proc nearest_spare {kind point taken} {
-  set best NULL
-  set best_distance 0
+# Islands under the port pins are left out: the pins' via stacks reach the
+# upper layers over them, and the change must close on the lower ones.
+set pin_boxes {}
+foreach bterm [$block_db getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc near_pins {inst} {
+  global pin_boxes eco_pin_clearance_um
+  set box [$inst getBBox]
+  set clearance [expr {round($eco_pin_clearance_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach pin $pin_boxes {
+    lassign $pin x1 y1 x2 y2
+    if {$x1 <= [$box xMax] + $clearance && [$box xMin] - $clearance <= $x2 &&
+        $y1 <= [$box yMax] + $clearance && [$box yMin] - $clearance <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set islands_near_pins {}
+foreach inst [$block_db getInsts] {
+  if {[string match spare_i* [$inst getName]] && [near_pins $inst]} {
+    dict set islands_near_pins [spare_island $inst] [inst_point $inst]
+  }
+}
+puts "spare_eco: islands under the port pins, left out: [lsort [dict keys $islands_near_pins]]"
+
+# free spares of a kind that are not yet taken, nearest to a point first
+proc spare_candidates {kind point taken} {
+  global islands_near_pins
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match spare_i* $name] || [spare_kind $inst] ne $kind} continue
-    if {[dict exists $taken $name] || ![spare_is_free $inst]} continue
-    set d [distance [inst_point $inst] $point]
-    if {$best eq "NULL" || $d < $best_distance || ($d == $best_distance && $name < [$best getName])} {
-      set best $inst
-      set best_distance $d
-    }
+    if {[dict exists $taken $name] || [dict exists $islands_near_pins [spare_island $inst]]} continue
+    if {![spare_is_free $inst]} continue
+    lappend candidates [list [distance [inst_point $inst] $point] $name $inst]
   }
-  if {$best eq "NULL"} {
-    error "spare_eco: no free spare $kind"
-  }
-  return $best
+  return [lmap entry [lsort -integer -index 0 [lsort -index 1 $candidates]] {lindex $entry 2}]
 }
 
 # the change
@@ -262,31 +299,25 @@ set anchor [list [expr {round([::tcl::mathop::+ {*}[lmap p $anchor_points {linde
   [expr {round([::tcl::mathop::+ {*}[lmap p $anchor_points {lindex $p 1}]] / [llength $anchor_points])}]]
 puts "spare_eco: spares taken by ([microns [lindex $anchor 0]], [microns [lindex $anchor 1]]) um"
 
-# Spares are taken in the order of the block file, the flop first.
-set taken {}
-set used {}
-lassign $eco_flop flop_name flop_pins flop_output
-set flop [nearest_spare flop $anchor $taken]
-dict set taken [$flop getName] 1
-dict set used $flop_name $flop
-foreach entry $eco_gates {
-  lassign $entry name kind pins output
-  set inst [nearest_spare $kind $anchor $taken]
-  dict set taken [$inst getName] 1
-  dict set used $name $inst
-}
-
-# new nets, one for each output
+# connections
+# A plan is a list of {instance pin signal reason}. A trial applies the
+# whole plan to the start layout, routes it and takes it all back.
 set touched {}
+set new_nets {}
+set connections {}
+set start_wires {}
+
 proc touch {net reason} {
-  global touched
+  global touched start_wires
   set name [$net getName]
+  if {![dict exists $start_wires $name]} {
+    dict set start_wires $name [wire_elements $net]
+  }
   if {![dict exists $touched $name]} {
     dict set touched $name $reason
   }
 }
 
-set new_nets {}
 proc output_net {name} {
   global new_nets block_db eco_name
   if {![dict exists $new_nets $name]} {
@@ -310,12 +341,6 @@ proc resolve {signal inst} {
   return [output_net $signal]
 }
 
-# the flop's output is the net that it drives already (its scan link), which
-# the change takes as its own
-set flop_qn_net [pin_net $flop $flop_output]
-dict set signals $flop_name [signal $flop_qn_net "QN of the spare flop [$flop getName], also its scan link"]
-
-set connections {}
 proc reconnect {inst pin signal reason} {
   global connections
   set iterm [$inst findITerm $pin]
@@ -335,30 +360,321 @@ proc reconnect {inst pin signal reason} {
     touch $old "loses [$inst getName]/$pin"
     $iterm disconnect
   }
+  touch $new $reason
   $iterm connect $new
   foreach object $held {
     $object setDoNotTouch 1
   }
-  touch $new $reason
   lappend connections [list [$inst getName] $pin [$new getName] [expr {$old eq "NULL" ? "-" : [$old getName]}]]
 }
 
-foreach {pin signal} $flop_pins {
-  reconnect $flop $pin $signal "$flop_name/$pin"
-}
-foreach entry $eco_gates {
-  lassign $entry name kind pins output
-  set inst [dict get $used $name]
-  foreach {pin signal} $pins {
-    reconnect $inst $pin $signal "$name/$pin"
+proc apply_steps {steps} {
+  foreach step $steps {
+    lassign $step inst_name pin signal reason
+    reconnect [find_inst $inst_name] $pin $signal $reason
   }
-  set out [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-  reconnect $inst [[$out getMTerm] getName] $output "new, output of $name ([$inst getName])"
 }
-foreach entry [eco_moves] {
-  lassign $entry inst_name pin signal reason
-  reconnect [find_inst $inst_name] $pin $signal $reason
+
+# routing
+# Every touched net keeps its wire, and new wire goes on the change's
+# layers alone. A net whose wire lies on those layers is held to them, and
+# the router joins each new pin to the nearest part of the net and trims
+# what served a pin that left. The router would take up a held net's wire
+# above the layers and route it again, so a net with such wire is routed
+# on its own first, held, only to find the branch of each new pin to its
+# old wire; then it is written back as its old wire with those branches,
+# and everything else is routed around it. The router routes without
+# timing, which would lead it to the upper layers, and the new paths are
+# timed after.
+set change_layers [concat V1 $eco_layers]
+set route_range [lindex $eco_layers 0]-[lindex $eco_layers end]
+set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+source flow/$block/route.tcl
+set tech [$db getTech]
+set bottom_layer [[$tech findRoutingLayer [$block_db getMinRoutingLayer]] getName]
+set top_layer [[$tech findRoutingLayer [$block_db getMaxRoutingLayer]] getName]
+
+proc outside_layers {elements} {
+  global change_layers
+  set outside {}
+  foreach element $elements {
+    set layer [element_layer $element]
+    if {$layer ni $change_layers} {
+      dict set outside $layer 1
+    }
+  }
+  return [dict keys $outside]
+}
+
+proc held_nets {names} {
+  set nets {}
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "spare_eco: net $name not found for its routing layers"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc route_held {names args} {
+  global route_range bottom_layer top_layer route_args
+  if {[llength $names]} {
+    set_net_routing -layers $route_range [held_nets $names]
+  }
+  global_route -end_incremental {*}$args
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0 -no_timing {*}$route_args
+  return [detailed_route_num_drvs]
+}
+
+proc rewrite_wire {net elements} {
+  odb::dbWire_destroy [$net getWire]
+  append_elements $net $elements
+}
+
+# the touched nets' wire outside the change's layers that is not as it was
+proc moved_outside {} {
+  global touched start_wires block_db change_layers
+  set moved {}
+  foreach name [dict keys $touched] {
+    set change [wire_change [dict get $start_wires $name] [wire_elements [$block_db findNet $name]]]
+    foreach layer [dict keys $change] {
+      if {$layer ni $change_layers} {
+        lappend moved "$name on $layer"
+      }
+    }
+  }
+  return $moved
+}
+
+# the nets of some connections, old and new
+proc phase_nets {connections} {
+  set names {}
+  foreach connection $connections {
+    foreach name [lrange $connection 2 3] {
+      if {$name ne "-"} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Every other net is compared with the start layout: the router may move a
+# neighbour to make way, on the change's layers and without vias on pins.
+set start_nets {}
+foreach net [$block_db getNets] {
+  dict set start_nets [$net getName] [wire_elements $net]
+}
+set neighbour_layers [lsearch -all -inline -not $change_layers V1]
+
+proc moved_neighbours {} {
+  global start_nets touched
+  set moved {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $start_nets $name]} continue
+    set before [dict get $start_nets $name]
+    set after [wire_elements $net]
+    if {$before ne $after} {
+      dict set moved $name [dict keys [wire_change $before $after]]
+    }
+  }
+  return $moved
+}
+
+# Builds a plan on the start layout; returns {closes reason}. The steps
+# that join a net with wire above the change's layers go first, one such
+# net at a time.
+proc build_plan {plan {reports 0}} {
+  global touched new_nets connections start_wires signals block_db route_range report_dir eco_name
+  global bottom_layer top_layer
+  set touched {}
+  set new_nets {}
+  set connections {}
+
+  set upper {}
+  set rest {}
+  foreach step $plan {
+    lassign $step inst_name pin signal
+    if {[dict exists $signals $signal]} {
+      set net [dict get $signals $signal net]
+      if {[llength [outside_layers [wire_elements $net]]]} {
+        dict lappend upper [$net getName] $step
+        continue
+      }
+    }
+    lappend rest $step
+  }
+
+  # Each net with wire above the layers is routed held in a trial of its
+  # own, which finds its branches and is then taken back with whatever the
+  # router moved; the net's pins are then joined and the branches written
+  # onto its old wire.
+  set branches {}
+  dict for {name steps} $upper {
+    set saved [list $touched $connections]
+    begin_trial
+    global_route -start_incremental
+    apply_steps $steps
+    set markers [route_held [phase_nets [lrange $connections [llength [lindex $saved 1]] end]]]
+    set after [wire_elements [$block_db findNet $name]]
+    set branch {}
+    set missing {}
+    foreach connection [lrange $connections [llength [lindex $saved 1]] end] {
+      lassign $connection inst_name pin net_name was
+      if {$net_name ne $name} continue
+      set found [pin_branch [dict get $start_wires $name] $after [[find_inst $inst_name] findITerm $pin]]
+      if {![llength $found] || [llength [outside_layers $found]]} {
+        lappend missing $inst_name/$pin
+      }
+      lappend branch {*}$found
+    }
+    set names [dict keys $touched]
+    end_trial -undo
+    lassign $saved touched connections
+    set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    if {$markers > 0} {
+      return [list 0 "routing $name held left $markers markers"]
+    }
+    if {[llength $missing]} {
+      return [list 0 "no branch of $name on $route_range to [join $missing {, }]"]
+    }
+    apply_steps $steps
+    append_elements [$block_db findNet $name] $branch
+    dict set branches $name $branch
+  }
+
+  # everything else, routed held around those nets
+  global_route -start_incremental
+  apply_steps $rest
+  foreach connection $connections {
+    set was [lindex $connection 3]
+    if {$was ne "-" && [llength [outside_layers [dict get $start_wires $was]]]} {
+      return [list 0 "[lindex $connection 0]/[lindex $connection 1] leaves $was, whose wire lies above $route_range"]
+    }
+  }
+  set names [lmap name [dict keys $touched] {expr {[dict exists $upper $name] ? [continue] : $name}}]
+  set report_args [expr {$reports ? [list -congestion_report_file $report_dir/${eco_name}_groute.congestion.rpt] : {}}]
+  set markers [route_held $names {*}$report_args]
+  if {$markers > 0} {
+    return [list 0 "routing left $markers markers"]
+  }
+
+  # The router may still reshape a net that it did not hold, which is then
+  # written back as its old wire with its branches.
+  dict for {name branch} $branches {
+    set net [$block_db findNet $name]
+    set wanted [concat [dict get $start_wires $name] $branch]
+    set change [wire_change $wanted [wire_elements $net]]
+    if {[dict size $change]} {
+      puts "spare_eco: $name written back as its old wire and branches"
+      rewrite_wire $net $wanted
+    }
+  }
+
+  # checks
+  set moved [moved_outside]
+  if {[llength $moved]} {
+    return [list 0 "wire changed outside $route_range: [join $moved {, }]"]
+  }
+  global neighbours neighbour_layers
+  set neighbours [moved_neighbours]
+  dict for {name layers} $neighbours {
+    set outside [lmap layer $layers {expr {$layer in $neighbour_layers ? [continue] : $layer}}]
+    if {[llength $outside]} {
+      return [list 0 "the router moved $name on [join $outside {, }]"]
+    }
+  }
+  set opens [check_wiring]
+  detailed_route -check_only -verbose 0 {*}[expr {$reports ? [list -output_drc $report_dir/${eco_name}_check.drc.rpt] : {}}]
+  set violations [detailed_route_num_drvs]
+  if {$opens > 0 || $violations > 0} {
+    return [list 0 "$opens opens or dead ends and $violations violations, shorts among them"]
+  }
+  return [list 1 "routed on $route_range, no open, short or violation"]
+}
+
+# A trial builds a plan and takes it all back.
+proc trial {plan} {
+  global block_db touched connections bottom_layer top_layer
+  begin_trial
+  set result [build_plan $plan]
+  set names [dict keys $touched]
+  end_trial -undo
+  set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
+  foreach connection $connections {
+    lassign $connection inst_name pin net_name was
+    set net [[[find_inst $inst_name] findITerm $pin] getNet]
+    if {$was ne "-" && ($net eq "NULL" || [$net getName] ne $was)} {
+      error "spare_eco: the trial left $inst_name/$pin off $was"
+    }
+  }
+  return $result
+}
+
+# spares, by trial
+# Each spare is the nearest free one of its kind whose connections, with
+# those of the spares before it, close on the change's layers. The flop is
+# taken first, and the pins of the design that change net go with the spare
+# that drives their new signal.
+lassign $eco_flop eco_flop_name eco_flop_pins eco_flop_output
+set items [list [list $eco_flop_name flop $eco_flop_pins $eco_flop_output]]
+foreach entry $eco_gates {
+  lappend items $entry
+}
+set plan {}
+set taken {}
+set used {}
+set choices {}
+foreach island [lsort [dict keys $islands_near_pins]] {
+  lappend choices [list - island $island [format %.1f [microns [distance [dict get $islands_near_pins $island] $anchor]]] \
+    "left out" "within $eco_pin_clearance_um um of a port pin"]
+}
+foreach item $items {
+  lassign $item name kind pins output
+  set kept 0
+  foreach inst [lrange [spare_candidates $kind $anchor $taken] 0 [expr {$eco_trials - 1}]] {
+    set steps {}
+    if {$kind eq "flop"} {
+      dict set signals $name [signal [pin_net $inst $output] "QN of the spare flop [$inst getName], also its scan link"]
+    }
+    foreach {pin signal} $pins {
+      lappend steps [list [$inst getName] $pin $signal "$name/$pin"]
+    }
+    if {$kind ne "flop"} {
+      set out [lindex [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
+      lappend steps [list [$inst getName] [[$out getMTerm] getName] $output "new, output of $name ([$inst getName])"]
+    }
+    foreach move [eco_moves] {
+      if {[lindex $move 2] eq $output} {
+        lappend steps $move
+      }
+    }
+    lassign [trial [concat $plan $steps]] closes reason
+    lappend choices [list $name $kind [$inst getName] [format %.1f [microns [distance [inst_point $inst] $anchor]]] \
+      [expr {$closes ? "kept" : "left"}] $reason]
+    puts "spare_eco: $name [$inst getName]: [expr {$closes ? "kept" : "left"}], $reason"
+    if {$closes} {
+      set plan [concat $plan $steps]
+      dict set taken [$inst getName] 1
+      dict set used $name $inst
+      set kept 1
+      break
+    }
+  }
+  if {!$kept} {
+    error "spare_eco: no free spare $kind for $name closes on $route_range"
+  }
+}
+
+# the layout
+lassign [build_plan $plan 1] closes reason
+puts "spare_eco: the change, $reason"
 
 # Every new net reaches all of its pins within the bound, so that an x1
 # spare drives it within the slew limit.
@@ -371,39 +687,43 @@ foreach {name net} $new_nets {
   }
 }
 
-# routing
-# The touched nets lose their wires and are routed again on the signal
-# layers of the start layout, by incremental global and detailed routing.
-# Every other wire stays as it was, unless the detailed router has to move a
-# neighbour, which the report of changed wires then shows.
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-source flow/$block/route.tcl
-set tech [$db getTech]
-set bottom_layer [[$tech findRoutingLayer [$block_db getMinRoutingLayer]] getName]
-set top_layer [[$tech findRoutingLayer [$block_db getMaxRoutingLayer]] getName]
-set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : {}}]
-
-foreach name [dict keys $touched] {
-  set net [$block_db findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# wire added and removed
+# Wire may be added or trimmed on the change's layers alone, and vias on
+# the pins; the plan's build holds this, and the touched nets' opens and
+# shorts, and stops the stage below if they fail.
+set file [open $report_dir/${eco_name}.wires.tsv w]
+puts $file [join {net layer wire_added_um wire_removed_um shapes_added shapes_removed} \t]
+foreach name [lsort [dict keys $touched]] {
+  set before [dict get $start_wires $name]
+  set after [wire_elements [$block_db findNet $name]]
+  set change [wire_change $before $after]
+  foreach layer [lsort [dict keys $change]] {
+    lassign [dict get $change $layer] wire_added wire_removed shapes_added shapes_removed
+    puts $file [join [list $name $layer [format %.3f [microns $wire_added]] [format %.3f [microns $wire_removed]] \
+      $shapes_added $shapes_removed] \t]
+    if {$layer ni $change_layers} {
+      foreach element $after {
+        if {[element_layer $element] eq $layer && $element ni $before} {
+          puts "spare_eco: $name gains $element"
+        }
+      }
+      foreach element $before {
+        if {[element_layer $element] eq $layer && $element ni $after} {
+          puts "spare_eco: $name loses $element"
+        }
+      }
+    }
   }
 }
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_groute.congestion.rpt
-detailed_route -output_drc $report_dir/${eco_name}_droute.drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1 {*}$route_args
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  error "spare_eco: routing left $markers markers"
+close $file
+if {!$closes} {
+  error "spare_eco: the change does not close: $reason"
 }
+
 set antenna_faults [check_antennas -report_file $report_dir/${eco_name}.antenna.rpt]
 if {$antenna_faults > 0} {
   error "spare_eco: $antenna_faults antenna faults"
 }
-
 write_db $build_dir/8_eco.odb
 write_def $build_dir/8_eco.def
 extract_layout 8_eco
@@ -426,16 +746,28 @@ foreach entry $connections {
 }
 close $file
 
-# the touched nets, each with the reason why it was routed again
+# each spare tried, kept or left, with the reason
+set file [open $report_dir/${eco_name}.choices.tsv w]
+puts $file [join {function kind spare distance_um verdict reason} \t]
+foreach row $choices {
+  puts $file [join $row \t]
+}
+close $file
+
+# the touched nets, each with the reason why it was routed, and the
+# neighbours that the router moved
 set file [open $report_dir/${eco_name}.nets.tsv w]
 puts $file [join {net reason} \t]
 foreach name [lsort [dict keys $touched]] {
   puts $file [join [list $name [dict get $touched $name]] \t]
+}
+foreach name [lsort [dict keys $neighbours]] {
+  puts $file [join [list $name "moved by the router on [join [dict get $neighbours $name] {, }]"] \t]
 }
 close $file
 set file [open $report_dir/${eco_name}.nets w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
 
-puts "spare_eco: [dict size $used] spares used, [dict size $touched] nets routed again"
+puts "spare_eco: [dict size $used] spares used, [dict size $touched] nets touched, [dict size $neighbours] neighbours moved, [llength $choices] choices"
 report_stage $eco_name

@@ -23,6 +23,12 @@ set eco_anchor {
 # 120 um of wire; a new net longer than this needs a spare buffer.
 set eco_max_fanout_um 100
 
+# Wire is added and trimmed on M2 to M4 alone, and islands in the top core
+# row, under the register port's pins, are left out.
+set eco_layers {M2 V2 M3 V3 M4}
+set eco_pin_clearance_um 5
+set eco_trials 6
+
 # Nets of the design, by query
 # The synthesized netlist merges credit_error into the enable of the
 # CREDIT_ERRORS clock gate and the STATUS write select into RESET_SEEN's next
