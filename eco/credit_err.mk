@@ -59,7 +59,7 @@ $(BUILD_DIR)/8_eco.odb: $(STAMPS)/spare_eco.sha256
 
 $(BUILD_DIR)/8_eco.def $(BUILD_DIR)/8_eco.spef $(BUILD_DIR)/reports/$(ECO).nets \
   $(BUILD_DIR)/reports/$(ECO).spares.tsv $(BUILD_DIR)/reports/$(ECO).nets.tsv \
-  $(BUILD_DIR)/reports/$(ECO).connections.tsv: $(BUILD_DIR)/8_eco.odb
+  $(BUILD_DIR)/reports/$(ECO).connections.tsv $(BUILD_DIR)/reports/$(ECO).pin_vias.tsv: $(BUILD_DIR)/8_eco.odb
 	@test -f $@
 
 eco-spares: $(BUILD_DIR)/8_eco.odb
@@ -87,12 +87,12 @@ endif
 SIGNOFF_INPUTS = $(ECO_WIRES) $(POWER_SOURCES) $(CREDIT_ERR_SRC)/design.json $(CREDIT_ERR_SYNTH)/1_synth.v $(MASKS) \
   $(ECO_EXCEPT)
 
-# sign-off's exceptions: every net that gains or loses a cell pin, from the
-# stage's list of connections. make ECO=credit_err eco-except writes the
+# sign-off's exceptions: every net of the stage's connections that gains or
+# loses a via on a cell pin's M1. make ECO=credit_err eco-except writes the
 # committed copy, which sign-off holds equal to this one.
 ECO_EXCEPT = $(BUILD_DIR)/reports/except.toml
-$(ECO_EXCEPT): $(BUILD_DIR)/reports/$(ECO).connections.tsv scripts/eco_except.py
-	python3 scripts/eco_except.py $< -o $@
+$(ECO_EXCEPT): $(BUILD_DIR)/reports/$(ECO).connections.tsv $(BUILD_DIR)/reports/$(ECO).pin_vias.tsv scripts/eco_except.py
+	python3 scripts/eco_except.py $(BUILD_DIR)/reports/$(ECO).connections.tsv $(BUILD_DIR)/reports/$(ECO).pin_vias.tsv -o $@
 
 eco-except: $(ECO_EXCEPT)
 	cp $< signoff/$(CONFIG_NAME)_except.toml

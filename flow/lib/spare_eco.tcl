@@ -85,6 +85,15 @@ proc find_inst {name} {
   return $inst
 }
 
+# an instance by its name in the database, escapes and all
+proc db_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "spare_eco: no instance $name in the database"
+  }
+  return $inst
+}
+
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -528,7 +537,7 @@ proc build_plan {plan {reports 0}} {
     foreach connection [lrange $connections [llength [lindex $saved 1]] end] {
       lassign $connection inst_name pin net_name was
       if {$net_name ne $name} continue
-      set found [pin_branch [dict get $start_wires $name] $after [[find_inst $inst_name] findITerm $pin]]
+      set found [pin_branch [dict get $start_wires $name] $after [[db_inst $inst_name] findITerm $pin]]
       if {![llength $found] || [llength [outside_layers $found]]} {
         lappend missing $inst_name/$pin
       }
@@ -609,7 +618,7 @@ proc trial {plan} {
   set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
   foreach connection $connections {
     lassign $connection inst_name pin net_name was
-    set net [[[find_inst $inst_name] findITerm $pin] getNet]
+    set net [[[db_inst $inst_name] findITerm $pin] getNet]
     if {$was ne "-" && ($net eq "NULL" || [$net getName] ne $was)} {
       error "spare_eco: the trial left $inst_name/$pin off $was"
     }
@@ -743,6 +752,42 @@ set file [open $report_dir/${eco_name}.connections.tsv w]
 puts $file [join {instance pin net was} \t]
 foreach entry $connections {
   puts $file [join $entry \t]
+}
+close $file
+
+# Vias on cell pins' M1 that each net gains or loses, against the start
+# layout's vias of every net: a new net's via that lands where a tie net's
+# was leaves M1 as it was.
+proc pin_via_points {elements} {
+  set points {}
+  foreach element $elements {
+    if {[lindex $element 0] eq "via" && [lindex [via_layers [lindex $element 1]] 0] eq "M1"} {
+      lappend points [lrange $element 2 3]
+    }
+  }
+  return $points
+}
+
+set start_points {}
+dict for {name elements} $start_nets {
+  foreach point [pin_via_points $elements] {
+    dict set start_points $point 1
+  }
+}
+set final_points {}
+foreach net [$block_db getNets] {
+  foreach point [pin_via_points [wire_elements $net]] {
+    dict set final_points $point 1
+  }
+}
+set file [open $report_dir/${eco_name}.pin_vias.tsv w]
+puts $file [join {net added removed} \t]
+foreach name [lsort [concat [dict keys $touched] [dict keys $neighbours]]] {
+  set before [expr {[dict exists $start_nets $name] ? [pin_via_points [dict get $start_nets $name]] : {}}]
+  set after [pin_via_points [wire_elements [$block_db findNet $name]]]
+  set added [llength [lmap point $after {expr {[dict exists $start_points $point] ? [continue] : 1}}]]
+  set removed [llength [lmap point $before {expr {[dict exists $final_points $point] ? [continue] : 1}}]]
+  puts $file [join [list $name $added $removed] \t]
 }
 close $file
 
