@@ -93,13 +93,24 @@ patch = "tests/faults/f14_clear_over_set.patch"
 build = "make ECO=credit_err eco-source"
 fails = "bench"
 
-# a touched net with a strap on M5, past the stage's own layer check
+# a touched net with a strap on M5, past the stage's own layer check; the
+# net is excepted, and frozen's except lifts every layer of its nets
+# (signoff/pending), so the own mask check is planted the same fault below
 [[fault]]
 name = "f141_strap_on_m5"
 patch = "tests/faults/f141_strap_on_m5.patch"
 build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares gds"
 fails = "frozen:layer/M5"
 needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
+         "build/tern_cfl_credit_err/synth/1_synth.v"]
+
+[[fault]]
+name = "f141_strap_on_m5_masks"
+patch = "tests/faults/f141_strap_on_m5.patch"
+build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares gds"
+command = "make ECO=credit_err REVISION=revb ECO_START_READY=1 check-masks || { grep '^summary' build/tern_cfl_revb_credit_err/own_checks/masks.log; exit 1; }"
+says = "held layers changed: M5"
+needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def", "build/tern_cfl_revb/7_eco.gds",
          "build/tern_cfl_credit_err/synth/1_synth.v"]
 
 # an M1 wire on an untouched net
