@@ -246,9 +246,11 @@ STAGE ?= 3_place
 picture: $(BUILD_DIR)/reports/$(STAGE).png
 
 # the spare islands over the macros and cells of the layout
+# An ECO's picture reads its start layout, which is not listed as a
+# prerequisite because the rule for it lays out the start again.
 $(BUILD_DIR)/reports/spares.png: $(BUILD_DIR)/$(LAYOUT).def $(SPARES_USED) scripts/spare_picture.py
 	python3 scripts/spare_picture.py $< -o $@ $(if $(ECO),--used $(SPARES_USED) \
-	  --nets $(BUILD_DIR)/reports/$(ECO).nets.tsv --title "$(ECO) on $(CONFIG_NAME)")
+	  --nets $(BUILD_DIR)/reports/$(ECO).nets.tsv --start $(ECO_START_DIR)/7_eco.def --title "$(ECO) on $(CONFIG_NAME)")
 
 spare-picture: $(BUILD_DIR)/reports/spares.png
 
