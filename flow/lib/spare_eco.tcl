@@ -520,12 +520,60 @@ proc build_plan {plan {reports 0}} {
     lappend rest $step
   }
 
+  # the pins that leave a net with wire above the layers, by that net
+  set leaving {}
+  foreach step $rest {
+    lassign $step inst_name pin
+    set net [[[db_inst $inst_name] findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [outside_layers [wire_elements $net]]]} {
+      dict lappend leaving [$net getName] $step
+    }
+  }
+
+  # A net with wire above the layers that loses pins is left free in a
+  # trial of its own, before any other change, with the pins' new nets
+  # held, and the router trims the stub of each pin that left, back to the
+  # branch point. The trial is taken back, and the net's old wire without
+  # what the router took away, which must lie on the layers, is the wire
+  # that the net keeps; the router may add nothing.
+  set trims {}
+  dict for {name steps} $leaving {
+    set before [wire_elements [$block_db findNet $name]]
+    set saved [list $touched $connections $new_nets]
+    begin_trial
+    global_route -start_incremental
+    apply_steps $steps
+    set held [lmap net [phase_nets [lrange $connections [llength [lindex $saved 1]] end]] \
+      {expr {$net eq $name ? [continue] : $net}}]
+    set markers [route_held $held]
+    lassign [wire_trim $before [wire_elements [$block_db findNet $name]]] kept removed added
+    set names [dict keys $touched]
+    end_trial -undo
+    lassign $saved touched connections new_nets
+    set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    if {$markers > 0} {
+      return [list 0 "trimming $name left $markers markers"]
+    }
+    if {![llength $removed]} {
+      return [list 0 "the router trimmed nothing of $name"]
+    }
+    if {[llength $added]} {
+      return [list 0 "trimming $name added wire on [join [lsort -unique [lmap e $added {element_layer $e}]] {, }]"]
+    }
+    set outside [outside_layers $removed]
+    if {[llength $outside]} {
+      return [list 0 "trimming $name took wire off [join $outside {, }]"]
+    }
+    dict set trims $name $kept
+  }
+
   # Each net with wire above the layers is routed held in a trial of its
   # own, which finds its branches and is then taken back with whatever the
   # router moved; the net's pins are then joined and the branches written
   # onto its old wire.
   set branches {}
   dict for {name steps} $upper {
+    set old [expr {[dict exists $trims $name] ? [dict get $trims $name] : [wire_elements [$block_db findNet $name]]}]
     set saved [list $touched $connections]
     begin_trial
     global_route -start_incremental
@@ -537,7 +585,7 @@ proc build_plan {plan {reports 0}} {
     foreach connection [lrange $connections [llength [lindex $saved 1]] end] {
       lassign $connection inst_name pin net_name was
       if {$net_name ne $name} continue
-      set found [pin_branch [dict get $start_wires $name] $after [[db_inst $inst_name] findITerm $pin]]
+      set found [pin_branch $old $after [[db_inst $inst_name] findITerm $pin]]
       if {![llength $found] || [llength [outside_layers $found]]} {
         lappend missing $inst_name/$pin
       }
@@ -563,11 +611,17 @@ proc build_plan {plan {reports 0}} {
   apply_steps $rest
   foreach connection $connections {
     set was [lindex $connection 3]
-    if {$was ne "-" && [llength [outside_layers [dict get $start_wires $was]]]} {
+    if {$was ne "-" && ![dict exists $trims $was] && [llength [outside_layers [dict get $start_wires $was]]]} {
       return [list 0 "[lindex $connection 0]/[lindex $connection 1] leaves $was, whose wire lies above $route_range"]
     }
   }
-  set names [lmap name [dict keys $touched] {expr {[dict exists $upper $name] ? [continue] : $name}}]
+  dict for {name kept} $trims {
+    set branch [expr {[dict exists $branches $name] ? [dict get $branches $name] : {}}]
+    puts "spare_eco: $name written as its old wire, trimmed on $route_range[expr {[llength $branch] ? ", with its branches" : ""}]"
+    rewrite_wire [$block_db findNet $name] [concat $kept $branch]
+    dict set branches $name $branch
+  }
+  set names [lmap name [dict keys $touched] {expr {[dict exists $upper $name] || [dict exists $trims $name] ? [continue] : $name}}]
   set report_args [expr {$reports ? [list -congestion_report_file $report_dir/${eco_name}_groute.congestion.rpt] : {}}]
   set markers [route_held $names {*}$report_args]
   if {$markers > 0} {
@@ -578,7 +632,7 @@ proc build_plan {plan {reports 0}} {
   # written back as its old wire with its branches.
   dict for {name branch} $branches {
     set net [$block_db findNet $name]
-    set wanted [concat [dict get $start_wires $name] $branch]
+    set wanted [concat [expr {[dict exists $trims $name] ? [dict get $trims $name] : [dict get $start_wires $name]}] $branch]
     set change [wire_change $wanted [wire_elements $net]]
     if {[dict size $change]} {
       puts "spare_eco: $name written back as its old wire and branches"

@@ -275,6 +275,54 @@ proc uncovered_parts {element tracks} {
   }]
 }
 
+# The parts of a segment that segments of the tracks cover.
+proc covered_parts {element tracks} {
+  lassign $element kind layer x1 y1 x2 y2
+  set horizontal [expr {$y1 == $y2}]
+  set track [expr {$horizontal ? [list $layer h $y1] : [list $layer v $x1]}]
+  lassign [expr {$horizontal ? [list $x1 $x2] : [list $y1 $y2]}] a b
+  set parts {}
+  if {[dict exists $tracks $track]} {
+    foreach covered [merge_intervals [dict get $tracks $track]] {
+      set low [expr {max($a, [lindex $covered 0])}]
+      set high [expr {min($b, [lindex $covered 1])}]
+      if {$high > $low} {
+        lappend parts [expr {$horizontal ? [list seg $layer $low $y1 $high $y1] : [list seg $layer $x1 $low $x1 $high]}]
+      }
+    }
+  }
+  return $parts
+}
+
+# A net's old wire trimmed as a routed wire trims it: the old elements, and
+# the parts of old segments, that the routed wire still has, the elements
+# that it took away, and those that it added. Returns {kept removed added}.
+proc wire_trim {before after} {
+  set old_tracks [segment_tracks $before]
+  set new_tracks [segment_tracks $after]
+  set kept {}
+  set removed {}
+  foreach element $before {
+    if {[lindex $element 0] eq "seg"} {
+      lappend kept {*}[covered_parts $element $new_tracks]
+      lappend removed {*}[uncovered_parts $element $new_tracks]
+    } elseif {$element in $after} {
+      lappend kept $element
+    } else {
+      lappend removed $element
+    }
+  }
+  set added {}
+  foreach element $after {
+    if {[lindex $element 0] eq "seg"} {
+      lappend added {*}[uncovered_parts $element $old_tracks]
+    } elseif {$element ni $before} {
+      lappend added $element
+    }
+  }
+  return [list $kept $removed $added]
+}
+
 # The branch of a routed wire that joins a pin to the net's old wire: the
 # new elements from the via on the pin to the first one that touches an
 # old element, with the patches on them. Returns {} when there is none.
