@@ -58,10 +58,15 @@ built = "build/tern_cfl_revb_credit_err/reports/except.toml"
 # The ECO stage runs again in the copy, from the 1.3 layout that it needs,
 # which the copy takes as it stands.
 
-# P13, the flag merged into read_hold[3]'s D after the port reset term
+# P13, the flag merged into read_hold[3]'s D after the port reset term. In
+# this revision the D pin meets its net through V4 and M5, and the stage
+# trims the stub of a pin that leaves a net only on its layers, so it
+# refuses this layout on M2 to M4 ("trimming _11642_ took wire off M5, V4",
+# run E4); the fault's patch lets its layout change V4 and M5 too, since the
+# fault is for equiv.
 [[fault]]
 name = "p13_flag_after_port_reset"
-patch = "tests/faults/p13_flag_after_port_reset.patch"
+patch = "tests/faults/p13_flag_after_port_reset_revb.patch"
 build = "make ECO=credit_err REVISION=revb ECO_START_READY=1 THREADS=4 eco-source eco-spares"
 fails = "equiv"
 needs = ["build/tern_cfl_revb/7_eco.odb", "build/tern_cfl_revb/7_eco.spef", "build/tern_cfl_revb/7_eco.def",
