@@ -466,11 +466,13 @@ signoff-all:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
 	exit $$status
 
-# The release: release 1.4, the credit_err ECO layouts of both revisions,
+# The release: release 1.4.1, the credit_err ECO layouts of both revisions,
 # signed off with the release bars. They are built from the 1.3 layouts,
 # which are built on the way and compared with release 1.3's sums (run R8).
-# Then the sums of what is handed over but not committed. It is run from a
-# clean checkout with build/ empty. Release 1.3's own verdict stands in R8.
+# Then each layout's held layers with no exception (signoff-held, --only
+# frozen,faults), and the sums of what is handed over but not committed. It
+# is run from a clean checkout with build/ empty. Release 1.3's own verdict
+# stands in R8.
 RELEASE_ECO := credit_err
 RELEASE_SUMS := build/release.sha256
 RELEASE_1_3_SUMS := runs/release_1_3.sha256
@@ -487,6 +489,9 @@ release:
 	  || status=1; \
 	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
 	  signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff-held || status=1; \
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
+	  signoff-held || status=1; \
 	sha256sum $(RELEASE_FILES) | tee $(RELEASE_SUMS); \
 	exit $$status
 

@@ -97,16 +97,32 @@ $(ECO_EXCEPT): $(BUILD_DIR)/reports/$(ECO).connections.tsv $(BUILD_DIR)/reports/
 eco-except: $(ECO_EXCEPT)
 	cp $< signoff/$(CONFIG_NAME)_except.toml
 
+# The held layers V4 to M9 of every net, the excepted ones among them, by the
+# sign-off command's frozen check with no exception, and the strap faults
+# that the main configuration's except lets pass (signoff/pending). Only
+# frozen and faults run, so the verdict is PARTIAL when both pass.
+HELD_CONFIG = signoff/$(CONFIG_NAME)_held.toml
+HELD_OUT = build/signoff/$(CONFIG_NAME)_held
+signoff-held: gds $(BUILD_DIR)/8_eco.def
+	$(SIGNOFF_ENV) signoff run $(HELD_CONFIG) --only frozen,faults --out $(HELD_OUT)
+
 # hold cells of the ECO layout: the flow's, as in the start layout's last
 # hold repair, and the 1.3 ECO stage's, as its report lists them. The spare
 # ECO adds none.
 HOLD_REPAIRED_DEF = $(ECO_START_DIR)/5_1_grt.def
 HOLD_ECO_REPORT = $(ECO_START_DIR)/reports/eco.rpt
 
-# Revision B's chains are the base ECO layout's.
+# Revision B's chains are the base ECO layout's, which its chain check
+# builds first if it is not there.
 BASE_NETLIST := build/$(BLOCK)_$(ECO)/$(LAYOUT).v
+ifneq ($(REVISION),base)
+check-chains: base-eco-netlist
+base-eco-netlist:
+	env -u START_NETLIST $(MAKE) --no-print-directory ECO=$(ECO) REVISION=base BUILD_DIR=build/$(BLOCK)_$(ECO) $(BASE_NETLIST)
+.PHONY: base-eco-netlist
+endif
 
-.PHONY: eco-source eco-synth eco-spares eco-except
+.PHONY: eco-source eco-synth eco-spares eco-except signoff-held
 CHAIN_REFERENCE := $(if $(filter-out base,$(REVISION)),--same-as $(BASE_NETLIST))
 
 # masks that change from 1.3
