@@ -31,10 +31,10 @@ tern_cfl_credit_err,hold_slack_ns,0.007985
 tern_cfl_credit_err,max_delays_ns,5.9697
 tern_cfl_credit_err,period_ns,0.9697
 tern_cfl_credit_err,power_mw,139.311
-tern_cfl_credit_err,setup_slack_ns,0.045978
+tern_cfl_credit_err,setup_slack_ns,0.046009
 tern_cfl_credit_err,synth_cells,22792
 tern_cfl_credit_err,timed_endpoints,39464
-tern_cfl_credit_err,wire_length_um,837899
+tern_cfl_credit_err,wire_length_um,837962
 tern_cfl_revb,bench_backlog_records_per_cycle,0.734
 tern_cfl_revb,bench_backlog_updates_per_cycle,0.766
 tern_cfl_revb,bench_emit_latency_cycles,9
@@ -67,7 +67,7 @@ tern_cfl_revb_credit_err,hold_slack_ns,0.00775
 tern_cfl_revb_credit_err,max_delays_ns,5.9697
 tern_cfl_revb_credit_err,period_ns,0.9697
 tern_cfl_revb_credit_err,power_mw,139.052
-tern_cfl_revb_credit_err,setup_slack_ns,0.063566
+tern_cfl_revb_credit_err,setup_slack_ns,0.06363
 tern_cfl_revb_credit_err,synth_cells,22792
 tern_cfl_revb_credit_err,timed_endpoints,39464
-tern_cfl_revb_credit_err,wire_length_um,819903
+tern_cfl_revb_credit_err,wire_length_um,819925
