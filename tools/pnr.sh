@@ -15,6 +15,7 @@ fi
 export PRE_GLOBAL_ROUTE_TCL=${PRE_GLOBAL_ROUTE_TCL:-tools/pre_global_route.tcl}
 export KEEP_LOGIC_TCL=${KEEP_LOGIC_TCL:-tools/keep_logic.tcl}
 export FINAL_TIMING_TCL=${FINAL_TIMING_TCL:-tools/final_timing.tcl}
+export ECO_ROUTING_TCL=${ECO_ROUTING_TCL:-tools/eco_routing.tcl}
 export DETAILED_ROUTE_ARGS=${DETAILED_ROUTE_ARGS:--droute_time_limit 3600}
 
 # Notes that may come while the constraints are read, and say nothing of
