@@ -53,7 +53,7 @@ endif
 # The stage stops unless its start database is release 1.3's.
 INPUTS_spare_eco = $(ECO_START_DIR)/7_eco.odb $(ECO_START_DIR)/7_eco.spef flow/lib/spare_eco.tcl flow/lib/wires.tcl \
   flow/$(BLOCK)/$(ECO).tcl flow/lib/extract.tcl $(SDC_FILES) $(STAGE_COMMON) $(ROUTE_FILES) $(ROUTE_HOOKS) \
-  $(PNR_FILES) $(wildcard tools/final_timing.tcl)
+  $(PNR_FILES) $(wildcard tools/final_timing.tcl) tools/eco_routing.tcl
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/spare_eco.sha256
 	ECO_NAME=$(ECO) ECO_START=$(ECO_START_DIR) $(PNR) spare_eco
 

@@ -401,6 +401,11 @@ set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+# the layer ranges, trials and wiring check of the tool (tools/pnr.sh)
+if {![info exists ::env(ECO_ROUTING_TCL)]} {
+  error "spare_eco: ECO_ROUTING_TCL names no file of routing helpers"
+}
+source $::env(ECO_ROUTING_TCL)
 source flow/$block/route.tcl
 set tech [$db getTech]
 set bottom_layer [[$tech findRoutingLayer [$block_db getMinRoutingLayer]] getName]
@@ -433,11 +438,10 @@ proc held_nets {names} {
 proc route_held {names args} {
   global route_range bottom_layer top_layer route_args
   if {[llength $names]} {
-    set_net_routing -layers $route_range [held_nets $names]
+    eco_hold_layers $route_range [held_nets $names]
   }
   global_route -end_incremental {*}$args
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0 -no_timing {*}$route_args
-  return [detailed_route_num_drvs]
+  return [eco_detailed_route $bottom_layer $top_layer {*}$route_args]
 }
 
 proc rewrite_wire {net elements} {
@@ -540,7 +544,7 @@ proc build_plan {plan {reports 0}} {
   dict for {name steps} $leaving {
     set before [wire_elements [$block_db findNet $name]]
     set saved [list $touched $connections $new_nets]
-    begin_trial
+    eco_trial_begin
     global_route -start_incremental
     apply_steps $steps
     set held [lmap net [phase_nets [lrange $connections [llength [lindex $saved 1]] end]] \
@@ -548,9 +552,9 @@ proc build_plan {plan {reports 0}} {
     set markers [route_held $held]
     lassign [wire_trim $before [wire_elements [$block_db findNet $name]]] kept removed added
     set names [dict keys $touched]
-    end_trial -undo
+    eco_trial_undo
     lassign $saved touched connections new_nets
-    set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
     if {$markers > 0} {
       return [list 0 "trimming $name left $markers markers"]
     }
@@ -575,7 +579,7 @@ proc build_plan {plan {reports 0}} {
   dict for {name steps} $upper {
     set old [expr {[dict exists $trims $name] ? [dict get $trims $name] : [wire_elements [$block_db findNet $name]]}]
     set saved [list $touched $connections]
-    begin_trial
+    eco_trial_begin
     global_route -start_incremental
     apply_steps $steps
     set markers [route_held [phase_nets [lrange $connections [llength [lindex $saved 1]] end]]]
@@ -592,9 +596,9 @@ proc build_plan {plan {reports 0}} {
       lappend branch {*}$found
     }
     set names [dict keys $touched]
-    end_trial -undo
+    eco_trial_undo
     lassign $saved touched connections
-    set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
     if {$markers > 0} {
       return [list 0 "routing $name held left $markers markers"]
     }
@@ -653,9 +657,8 @@ proc build_plan {plan {reports 0}} {
       return [list 0 "the router moved $name on [join $outside {, }]"]
     }
   }
-  set opens [check_wiring]
-  detailed_route -check_only -verbose 0 {*}[expr {$reports ? [list -output_drc $report_dir/${eco_name}_check.drc.rpt] : {}}]
-  set violations [detailed_route_num_drvs]
+  set opens [eco_wiring_opens]
+  set violations [eco_route_check {*}[expr {$reports ? [list -output_drc $report_dir/${eco_name}_check.drc.rpt] : {}}]]
   if {$opens > 0 || $violations > 0} {
     return [list 0 "$opens opens or dead ends and $violations violations, shorts among them"]
   }
@@ -665,11 +668,11 @@ proc build_plan {plan {reports 0}} {
 # A trial builds a plan and takes it all back.
 proc trial {plan} {
   global block_db touched connections bottom_layer top_layer
-  begin_trial
+  eco_trial_begin
   set result [build_plan $plan]
   set names [dict keys $touched]
-  end_trial -undo
-  set_net_routing -layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
+  eco_trial_undo
+  eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
   foreach connection $connections {
     lassign $connection inst_name pin net_name was
     set net [[[db_inst $inst_name] findITerm $pin] getNet]
