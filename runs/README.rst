@@ -19,6 +19,10 @@ I22 wrote both ECO change lists again, with the sums of their layouts, and
 ran the ECO stage on them. E2 holds the trials of the spare-cell ECO stage
 of release 1.4, S13 and B8 the sign-off of its two layouts, and R9 the
 release 1.4 run. W2 holds the trials of the ``credit_err`` patch's bench.
+E3 holds the trials of the spare-cell ECO stage of release 1.4.1 on six
+masks and E4 its trim of a pin that leaves a net with wire above M4, R10
+the rebuild of release 1.4 at its commit, S14, S15 and B9 the sign-off of
+the 1.4.1 layouts, and R11 the release 1.4.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +540,57 @@ release 1.4 run. W2 holds the trials of the ``credit_err`` patch's bench.
      - not applicable
      - not applicable
      - w2_credit_err_bench.rst
+   * - E3
+     - spare-cell ECO ``credit_err`` routed on M2 to M4, trials, base
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (stage's check)
+     - as S12
+     - e3_six_mask_routing.rst
+   * - R10
+     - release 1.4 rebuilt at its commit, 10 of 10 files equal to its sums
+     - as S13 and B8
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S13 and B8
+     - r10_rebuild_1_4.rst
+   * - S14
+     - sign-off of the base six-mask ECO layout, FAIL on frozen and faults
+     - +46.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - as S12
+     - s14_s15_b9_credit_err_six_masks.rst
+   * - S15
+     - sign-off of the base six-mask ECO layout, OPEN on the two strap faults (tool rows)
+     - +46.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - as S12
+     - s14_s15_b9_credit_err_six_masks.rst
+   * - B9
+     - sign-off of Revision B's six-mask ECO layout, FAIL on the P13 fault's build
+     - +63.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - as B7
+     - s14_s15_b9_credit_err_six_masks.rst
+   * - E4
+     - the stage's trim of a pin on a net with upper wire, and P13 in Revision B
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (stage's check)
+     - as S12 and B7
+     - e4_trim_on_upper_nets.rst

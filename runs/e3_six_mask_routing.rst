@@ -19,10 +19,12 @@ Trials
      - what the router did
      - verdict
    * - wires kept, ``detailed_route -top_routing_layer M4``
-     - "7087 nets have wire above the top routing layer and are routed
-       anew" (DRT-9675), 167,131 violations after the first iteration
+     - the router took up all 7,087 nets with wire above M4 to route them
+       again, with 167,131 violations after its first iteration (the
+       router's message is quoted in ``tools/README.rst``)
      - stopped after 29 min
-   * - wires kept, every touched net held to M2 to M4 by ``set_net_routing``
+   * - wires kept, every touched net held to M2 to M4 by the router's
+       layer range for a net (``tools/eco_routing.tcl``)
      - 0 markers in 2.4 s; nets on M2 to M4 alone kept their wire, got short
        branches and lost the stubs of pins that left; the five nets with
        wire on M5 to M7 lost it and were routed again on M2 to M4
@@ -43,7 +45,7 @@ Trials
        stub beside a ``VIA45`` (a Min Area marker) and would route the
        halves together again
      - fails
-   * - the five nets free, ``-no_timing``
+   * - the five nets free, the router without timing
      - ``crd_return``'s branch from island i60 dropped one ``VIA45`` onto its
        M5 wire; from the five next AOI22 candidates it still reached M5 and
        M6
