@@ -974,3 +974,102 @@ budgets. The reviewer stopped at three findings.
        as complements. ``equiv`` proves both ECO layouts against the
        resynthesized patched RTL, and the bench's ``CREDIT_ERR`` checks run
        on the patched copy.
+
+Review of release 1.4
+---------------------
+
+The review of release 1.4 and of the plan for release 1.4.1 gave three
+findings on the release (I23 to I25) and four on the plan (P16 to P19). Each
+stands here with its fix and what covers it in release 1.4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I23
+     - ``frozen:layer/M1`` was left open as a fault of the sign-off command,
+       but the command does what its notes say: a layer's check covers the
+       vias on it, and each new ``VIA12`` puts an M1 enclosure into the
+       database. While the row stood, no M1 change on any net was judged,
+       and the release ended OPEN.
+     - medium
+     - List each net with a via on a cell pin under ``except``, with the
+       reason, and show by planted faults what still fails.
+     - ``except`` lists the 22 nets of each revision, written by
+       ``scripts/eco_except.py`` from the stage's connections and held by
+       ``rebuilt``, and ``frozen:layer/M1`` passes; its ``tool:`` row is
+       gone from ``signoff/pending``. ``except`` cannot be held to one
+       layer: it names nets and lifts every held layer of them, so the M5
+       and M8 strap faults on an excepted net stay as two ``tool:`` rows
+       that say so. A second configuration per revision
+       (``*_credit_err_held.toml``) holds V4 to M9 on every net with no
+       exception and catches both straps. Faults below.
+   * - I24
+     - The ECO changed twelve masks for ten spares and nine short nets,
+       because the stage took up every touched net's wire, and the long
+       nets came back on upper layers.
+     - medium
+     - Keep each touched net's wire, route only the new connections on M2
+       to M4, and hold V4 to M9.
+     - The stage of release 1.4.1 (the plan's section Release 1.4.1, run
+       E3). Both revisions change M2, V1, V2, M3, V3 and M4 alone, and
+       ``[frozen]`` holds M1 and V4 to M9.
+   * - I25
+     - The patch's bench never set the flag in its random runs, caught
+       clear-over-set and read-after-edge in one place each, and kept one
+       ``tick(0)``; a set term on a stale outstanding count passed every
+       run.
+     - low
+     - Strengthen the patch's bench before it is held.
+     - Run W2: random credit errors and clearing writes, every ``STATUS``
+       read of the random runs judged, three runs for each of those cases,
+       no ``tick(0)``. Faults ``f141_stale_outstanding`` and
+       ``f141_clear_by_zero`` in both ECO configurations.
+   * - P16
+     - The nearest free OAI22 after i60's lay in the top core row under the
+       ``reg_*`` pins, whose via stacks reach M5 and M7; its connections
+       could not close on M2 to M4.
+     - medium
+     - Leave out islands under the port pins, keep a spare only if a trial
+       route closes on M2 to M4, and stop the stage on wire outside M2 to
+       M4.
+     - Islands within 5 um of a port pin are left out, each spare is kept
+       by a trial build, and the stage's layer check stopped it on a
+       planted M5 wire (run E3, ``tests/faults/p16_stage_wire_on_m5.patch``).
+   * - P17
+     - ``except`` takes nets, so it exempts every layer on them, and an M1
+       wire on an untouched net says nothing about the exception.
+     - medium
+     - Plant an M1 wire on an excepted net for the own mask check and one
+       on an untouched net for ``frozen:layer/M1``, and say in the reason
+       that the GDS comparison holds M1 on the excepted nets.
+     - Faults ``f141_m1_on_excepted_net`` (own check ``masks``) and
+       ``f141_m1_on_untouched_net`` (``frozen:layer/M1``) in both ECO
+       configurations. ``f141_strap_on_m5`` passes the main configuration's
+       ``frozen`` (a ``tool:`` row) and is caught by ``masks``
+       (``f141_strap_on_m5_masks``) and by ``frozen:layer/M5`` of the
+       held-layer configuration, with no exception.
+   * - P18
+     - Tie nets only lose pins, so their removed vias fail ``layer/M1``
+       with no landing to list.
+     - low
+     - Take every net that gains or loses a via on a cell pin from the
+       stage's connections.
+     - ``scripts/eco_except.py`` lists both columns of the connections, the
+       tie nets among them, and ``tests/test_eco_except.py`` holds it.
+   * - P19
+     - An input that leaves a tie net and keeps its access would short the
+       new net to the tie net.
+     - low
+     - Trim the access back to the branch point, and check the touched nets
+       for opens and shorts before the GDS.
+     - The router trims the stub of each pin that leaves a held net, and
+       of one that leaves a net with wire above M4 in a trial of its own,
+       refused off M2 to M4 (run E4); the stage's check for opens, dead
+       ends and shorts stopped it on a planted short of two
+       tie nets (run E3, ``tests/faults/p19_stage_short.patch``).

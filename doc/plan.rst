@@ -1246,6 +1246,110 @@ Coverage and mutants run on the patched copy. The scan chains are 1.3's,
 since the flop keeps its scan link, and the shift simulation runs through
 every chain of both ECO layouts.
 
+Release 1.4.1: the ``credit_err`` ECO on six masks
+---------------------------------------------------
+
+Release 1.4.1 makes the ``credit_err`` change of release 1.4 again on the
+same 1.3 layouts of both revisions, so that only M2, M3 and M4 and the vias
+V1, V2 and V3 change, six masks where 1.4 changed twelve. The function, the
+patch, the nets found by query, the mapping and the proof are 1.4's. Release
+1.4 changed V4 to M7 because the stage took up every touched net's wire and
+routed the net again, so the long nets that already reached ``u_regs``
+(``crd_return`` from the east edge, the ``clk`` reset, ``init_done``) came
+back on other tracks of the upper layers (review finding I24).
+
+Routing. The stage keeps every touched net's wire. A net whose wire lies on
+M2 to M4 alone is held to those layers (a layer range for the net, one of
+the tool helpers that ``tools/README.rst`` lists), and
+incremental global and detailed routing then join each new pin to the
+nearest part of the net and trim the segment and pin access that served a
+pin that left, back to the branch point (review finding P19). The router
+cannot hold a net with wire above M4 to the layers without taking that wire
+up and routing it again, and left free it joins a new pin to the upper wire
+(the ``crd_return`` net went to M6 from each of six AOI22 candidates, and
+with timing off it still dropped a ``VIA45`` onto its M5 wire). Such a net,
+five in each revision (``crd_return``, ``init_done``, the ``clk`` reset, the
+``STATUS`` read select and ``access_wdata[3]``'s QN), is therefore joined by
+a scripted means: in a trial of its own the net is held and routed, the new
+path from each new pin's via to the first point of the net's old wire is
+taken from the result, the trial is taken back with everything that the
+router moved, and the stage writes those paths onto the net's unchanged wire
+(``flow/lib/wires.tcl``). A pin that leaves a net with wire above M4 is
+trimmed the same way: before any other change, in a trial of its own, the
+net is left free with the pins' new nets held, the router trims the stub,
+and the net keeps its old wire without what the router took away; the
+stage refuses the trim if the router added wire to the net or took any off
+M2 to M4 (run E4). No pin of the change leaves such a net in either
+revision. Every other net is then routed held around those nets. The
+router routes without timing, which would lead it to the upper layers, and
+the new paths are timed after. Runs E3 hold the trials that led here.
+
+Checks of the stage. A build of the change fails on a router marker, on any
+wire of a touched net added or trimmed outside M2 to M4 (vias V1 to V3
+included, ``VIA12`` only on cell pins), on a neighbour that the router moved
+off M2, M3, M4, V2 and V3, on an open or dead end and on a short or other
+violation, by the router's checks of the routed nets (the tool helpers of
+``tools/eco_routing.tcl``). The stage writes
+the wire added and removed on each layer for every touched net, and the GDS
+comparison against 1.3 gives the masks that change.
+
+Spares. Islands within 5 um of a port pin are left out (review finding
+P16): 10 in the base, among them i61 and i62 under the ``reg_*`` pins, and
+12 in Revision B. Each spare is the nearest free one of its kind, by the
+same place as in 1.4, whose connections and those of the spares before it
+close in a trial build with every check above; each spare tried, kept or
+left, is in the stage's report with its reason. The read term's OAI22 was
+left at two islands in the base and one in Revision B, where the written
+branch of the read select shorted to a neighbour.
+
+==============  ===============================  ===============================
+item            base                             Revision B
+==============  ===============================  ===============================
+spares          flop and 8 gates of i60,         flop and 8 gates of i60,
+                ``read_n`` OAI22 of i57          ``read_n`` OAI22 of i58
+longest new     ``credit_err_read_n``, 42.9 um   ``credit_err_read_n``, 34.7 um
+net
+nets            23 touched, 1 neighbour moved    23 touched
+                (an M2 patch)
+wire added      M2 10.9, M3 209.3, M4 21.6 um    M2 56.1, M3 148.4, M4 56.3 um
+wire removed    M2 6.0, M3 4.9, M4 3.1 um        M2 4.6, M3 1.3, M4 0.1 um
+vias added      V1 34, V2 43, V3 19              V1 36, V2 45, V3 15
+and removed     V1 25, V2 10, V3 3               V1 27, V2 9, V3 1
+masks that      M2, V1, V2, M3, V3, M4           M2, V1, V2, M3, V3, M4
+change
+==============  ===============================  ===============================
+
+Sign-off. ``[frozen]`` holds M1 and every layer from V4 to M9. Each net
+that gains or loses a ``VIA12`` on a cell pin, the tie nets among them, is
+listed under ``except`` (22 in each revision), in
+``signoff/tern_cfl_credit_err_except.toml`` and
+``signoff/tern_cfl_revb_credit_err_except.toml``, which
+``scripts/eco_except.py`` writes from the stage's list of connections and
+sign-off's ``rebuilt`` holds equal to the build (review findings I23 and
+P18). The reason: a ``VIA12`` onto or off an M1 pin, whose enclosure lies
+inside the pin, with M1 on those nets held by the own mask check. The
+exception names nets, and ``frozen`` then judges no held layer on them,
+M1 or any other; it has no form that names a layer. So each revision has a
+second configuration, ``signoff/tern_cfl_credit_err_held.toml`` and
+``signoff/tern_cfl_revb_credit_err_held.toml``, run with ``--only
+frozen,faults`` (``make ECO=credit_err signoff-held``), whose ``frozen``
+holds V4 to M9 on every net with no exception. The own check ``masks``
+fails on any change outside M2 to M4 and V1 to V3 in the merged GDS,
+whatever the net (review finding P17). Planted faults show what holds: an
+M1 wire on an excepted net fails ``masks``; an M1 wire on an untouched net
+fails ``frozen:layer/M1``; an M5 strap and an M8 strap on an excepted net
+fail ``frozen:layer/M5`` and ``frozen:layer/M8`` of the second
+configuration and ``masks``, and pass the main configuration's ``frozen``,
+which is why they stay open there as ``tool:`` rows of
+``signoff/pending``. The goals are 1.4's.
+
+Bench. The patch's bench gains credit errors and clearing writes in the
+random runs, with every ``STATUS`` read there judged at its access edge, so
+that clear-over-set and read-after-edge are each caught in three runs, and
+no ``tick(0)`` is left (review finding I25, run W2). A flag set on an
+outstanding count one cycle old and one cleared by a write of 0 each fail
+the bench, as planted faults of both ECO configurations.
+
 Protocol models
 ---------------
 
@@ -1407,5 +1511,5 @@ from a report, a review or a failing test, given in its commit message.
 Release 1.2 kept that RTL and carried ``LIST_DEPTH`` as a patch (Release 1.2:
 functional ECO ``list_depth``). The counter entered the RTL at commit
 ``b8e74ea``, with no other change to the RTL, and the RTL is frozen there.
-Release 1.4 keeps that RTL and carries ``CREDIT_ERR`` as a patch (Release
-1.4: metal-only ECO ``credit_err`` on the spares).
+Releases 1.4 and 1.4.1 keep that RTL and carry ``CREDIT_ERR`` as a patch
+(Release 1.4: metal-only ECO ``credit_err`` on the spares).
