@@ -594,3 +594,12 @@ the 1.4.1 layouts, and R11 the release 1.4.1 run.
      - 0 (stage's check)
      - as S12 and B7
      - e4_trim_on_upper_nets.rst
+   * - R11
+     - release 1.4.1 run, FAIL on the two strap faults (tool rows) for both ECO layouts; held-layer runs catch both
+     - +46.0, +63.6
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S12 and B7
+     - r11_release_1_4_1.rst
