@@ -164,3 +164,13 @@ The flag's D and ``read_hold[3]``'s D, from the sign-off timing
 
 ``record`` wrote the figures of both runs to ``runs/signoff.csv``. Not run:
 the release bars, which the release run applies.
+
+The pictures ``runs/s15_credit_err.png`` and ``runs/b9_credit_err.png`` were
+drawn by ``make ECO=credit_err spare-picture`` (``scripts/spare_picture.py
+--start``) from each ECO DEF against its 1.3 DEF. Their legend sums the
+route pieces of the touched nets that the 1.3 DEF lacks, each piece whole,
+so a piece that was split or lengthened counts in full, and a via is
+counted where none stood before: Revision B's legend gives M2 58.0, M3
+146.4 and M4 57.2 um and V1 33, where the stage's report, which compares
+each track's intervals and each via, gives 56.1, 148.4, 56.3 um and 36 vias
+added. The stage's report is the figure of the release notes.
