@@ -157,7 +157,7 @@ which also gives their versions and which tool runs each step.
 | `make own-checks` | scan shift through every chain, four-state run after reset, SLVT share, clock insertion and macro lead, utilization and floorplan, hand-off views, spare islands, chain order, and 6 ps of hold at every endpoint; on an ECO layout also the masks that change |
 
 `make ci` took 5 minutes from a clean clone with an empty HOME on a
-15-core machine and printed `ci: 8 passed, 0 failed` (commit `cf4cf17`, again on `bf13d21`, and on `4b3ae77` on a new machine).
+15-core machine and printed `ci: 8 passed, 0 failed` (commit `cf4cf17`, again on `bf13d21`, and on `4b3ae77` and `924da4b` on a new machine, in 4 to 5 minutes).
 A layout takes 3 to 5 minutes from the RTL to the final stage at 8 threads,
 the spare-cell ECO stage 3 to 6 minutes with its trial builds, and a whole sign-off of an ECO
 layout about 20 minutes (runs B9 and R11). `make release` took
