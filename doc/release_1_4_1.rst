@@ -222,6 +222,10 @@ Open
   start layout, and the spare reach on an ECO layout is reported (35.59 um
   in the base, to an ``OAI22``, and 35.05 um in Revision B, to an
   ``AOI22``; runs S15 and B9), not held to 25 um.
+* A new net longer than 100 um, which an x1 spare could not drive within
+  the slew limit, stops the stage with a call for a spare ``BUFx2``; the
+  stage does not put the buffer in itself. No new net of either revision
+  comes near (42.9 and 34.7 um), so the path is untried.
 * From 1.3 and 1.4: the islands number 67 against the plan's 40, the setup
   repair is not turned off, and the estimates on typical-only macro views.
 
