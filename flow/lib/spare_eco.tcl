@@ -435,6 +435,13 @@ proc held_nets {names} {
   return $nets
 }
 
+# After a trial is taken back, the nets that it held get every routing
+# layer again; nets that the trial made are gone and are passed by.
+proc release_layers {names} {
+  global block_db bottom_layer top_layer
+  eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
+}
+
 proc route_held {names args} {
   global route_range bottom_layer top_layer route_args
   if {[llength $names]} {
@@ -554,7 +561,7 @@ proc build_plan {plan {reports 0}} {
     set names [dict keys $touched]
     eco_trial_undo
     lassign $saved touched connections new_nets
-    eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    release_layers $names
     if {$markers > 0} {
       return [list 0 "trimming $name left $markers markers"]
     }
@@ -598,7 +605,7 @@ proc build_plan {plan {reports 0}} {
     set names [dict keys $touched]
     eco_trial_undo
     lassign $saved touched connections
-    eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap net $names {expr {[$block_db findNet $net] eq "NULL" ? [continue] : $net}}]]
+    release_layers $names
     if {$markers > 0} {
       return [list 0 "routing $name held left $markers markers"]
     }
@@ -672,7 +679,7 @@ proc trial {plan} {
   set result [build_plan $plan]
   set names [dict keys $touched]
   eco_trial_undo
-  eco_hold_layers $bottom_layer-$top_layer [held_nets [lmap name $names {expr {[$block_db findNet $name] eq "NULL" ? [continue] : $name}}]]
+  release_layers $names
   foreach connection $connections {
     lassign $connection inst_name pin net_name was
     set net [[[db_inst $inst_name] findITerm $pin] getNet]
