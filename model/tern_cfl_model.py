@@ -102,6 +102,7 @@ class TernCfl:
         self.limit = 0
         self.outstanding = 0
         self.reset_seen = 1
+        self.credit_err = 0
         self.list_depth = 0
         self.counters = {name: 0 for name in COUNTERS.values()}
 
@@ -142,10 +143,13 @@ class TernCfl:
         return index, list(self.store.image[index])
 
     def credit_return(self):
+        """A credit return. Returns True if it was a credit error."""
         if self.outstanding == 0:
             self._count("credit_errors")
-        else:
-            self.outstanding -= 1
+            self.credit_err = 1
+            return True
+        self.outstanding -= 1
+        return False
 
     def list_empty(self):
         return not self.order
@@ -158,8 +162,8 @@ class TernCfl:
             return self.limit
         if addr == ADDR_STATUS:
             # the sweep is not modelled, so INIT_DONE reads 1
-            return (1 | (int(self.list_empty()) << 1) | (self.reset_seen << 2) | (self.outstanding << 8)
-                    | ((self.list_depth & DEPTH_MASK) << 16))
+            return (1 | (int(self.list_empty()) << 1) | (self.reset_seen << 2) | (self.credit_err << 3)
+                    | (self.outstanding << 8) | ((self.list_depth & DEPTH_MASK) << 16))
         if addr in COUNTERS:
             return self.counters[COUNTERS[addr]]
         return 0
@@ -175,8 +179,26 @@ class TernCfl:
         elif addr == ADDR_STATUS:
             if (value >> 2) & 1:
                 self.reset_seen = 0
+            if (value >> 3) & 1:
+                self.credit_err = 0
         elif addr in COUNTERS:
             self.counters[COUNTERS[addr]] = value
+
+    def edge(self, credit_return=False, write=None, read=None):
+        """A credit return and one register access on one clk edge.
+
+        write is (addr, value) and read an address. A read returns the
+        registers as they stood before the edge. A counter write keeps its
+        value over the edge's count, and a credit error wins over a clearing
+        write of CREDIT_ERR.
+        """
+        value = None if read is None else self.reg_read(read)
+        error = self.credit_return() if credit_return else False
+        if write is not None:
+            self.reg_write(*write)
+        if error:
+            self.credit_err = 1
+        return value
 
 
 class BankModel:

@@ -36,6 +36,7 @@ module cfl_regs (
   logic        update_enable;
   logic [7:0]  limit;
   logic        reset_seen;
+  logic        credit_err;
   logic [31:0] read_value;
   logic        hold_clk;
   logic [10:0] depth;
@@ -89,6 +90,19 @@ module cfl_regs (
       if (write_status & access_wdata[2]) begin
         reset_seen <= 1'b0;
       end
+    end
+  end
+
+  // credit error flag
+  // Set at the edge at which CREDIT_ERRORS counts a credit error, and
+  // cleared by a write of 1 to STATUS bit 3. An error on the edge of a
+  // clearing write leaves it set, so that no error is lost. Only a clk reset
+  // clears it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_err <= 1'b0;
+    end else begin
+      credit_err <= credit_error | (credit_err & !(write_status & access_wdata[3]));
     end
   end
 
@@ -148,7 +162,7 @@ module cfl_regs (
     case (access_word)
       14'd0: read_value = {30'd0, emit_enable, update_enable};
       14'd1: read_value = {24'd0, limit};
-      14'd2: read_value = {5'd0, depth, outstanding, 5'd0, reset_seen, list_empty, init_done};
+      14'd2: read_value = {5'd0, depth, outstanding, 4'd0, credit_err, reset_seen, list_empty, init_done};
       14'd4: read_value = counter[0];
       14'd5: read_value = counter[1];
       14'd6: read_value = counter[2];

@@ -140,6 +140,104 @@ def test_clk_reset_disables_emit_and_clears():
     assert model.counters["credit_errors"] == 1
 
 
+def credit_err(model):
+    return (model.reg_read(ADDR_STATUS) >> 3) & 1
+
+
+def test_credit_err_set_by_a_return_with_nothing_outstanding():
+    model = enabled(limit=2)
+    model.update(4, 0, [0] * 16)
+    model.pop()
+    model.credit_return()
+    assert credit_err(model) == 0
+    model.credit_return()
+    assert credit_err(model) == 1
+    assert model.counters["credit_errors"] == 1
+    assert model.reg_read(ADDR_STATUS) & 0xF0 == 0
+
+
+def test_credit_err_sticky_through_traffic():
+    rng = random.Random(9)
+    model = enabled(limit=4)
+    model.credit_return()
+    for _ in range(2000):
+        if rng.randrange(2):
+            model.update(rng.randrange(SLOTS), rng.randrange(1 << 16), [0] * 16)
+        elif model.pop():
+            model.credit_return()
+        assert credit_err(model) == 1
+
+
+def test_credit_err_cleared_by_one_only():
+    model = enabled()
+    model.credit_return()
+    model.reg_write(ADDR_STATUS, 0xFFFF_FFF7)
+    assert credit_err(model) == 1
+    assert not model.reg_read(ADDR_STATUS) & 4
+    for addr in (ADDR_CONTROL, ADDR_CREDIT_LIMIT, ADDR_CREDIT_ERRORS, 0x0C):
+        model.reg_write(addr, 0xFFFF_FFFF)
+        assert credit_err(model) == 1
+    model.reg_write(ADDR_CONTROL, 3)
+    model.reg_write(ADDR_STATUS, 8)
+    assert credit_err(model) == 0
+    model.reg_write(ADDR_STATUS, 8)
+    assert credit_err(model) == 0
+
+
+def test_credit_err_set_wins_over_a_clear_on_one_edge():
+    model = enabled()
+    model.credit_return()
+    model.edge(credit_return=True, write=(ADDR_STATUS, 8))
+    assert credit_err(model) == 1
+    model.edge(write=(ADDR_STATUS, 8))
+    assert credit_err(model) == 0
+    model.edge(credit_return=True, write=(ADDR_STATUS, 8))
+    assert credit_err(model) == 1
+
+
+def test_credit_err_and_counter_write_on_one_edge():
+    model = enabled()
+    model.edge(credit_return=True, write=(ADDR_CREDIT_ERRORS, 100))
+    assert model.reg_read(ADDR_CREDIT_ERRORS) == 100
+    assert credit_err(model) == 1
+
+
+def test_credit_err_read_returns_the_value_before_its_edge():
+    model = enabled()
+    assert (model.edge(credit_return=True, read=ADDR_STATUS) >> 3) & 1 == 0
+    assert (model.edge(read=ADDR_STATUS) >> 3) & 1 == 1
+    model.reg_write(ADDR_STATUS, 8)
+    assert (model.edge(read=ADDR_STATUS) >> 3) & 1 == 0
+
+
+def test_credit_err_across_resets():
+    model = enabled(limit=4)
+    for index in range(6):
+        model.update(index * 100, 0, [0] * 16)
+    outstanding = [model.pop() for _ in range(4)]
+    assert all(outstanding)
+    model.credit_return()
+    model.credit_return()
+    assert credit_err(model) == 0
+    model.edge(credit_return=True, write=(ADDR_STATUS, 8))
+    model.edge(credit_return=True)
+    model.credit_return()
+    assert credit_err(model) == 1
+    model.reset_reg()
+    assert credit_err(model) == 1
+    model.reset_clk()
+    assert credit_err(model) == 0
+    assert model.reg_read(ADDR_STATUS) == 0b111
+
+    # old credits after a clk reset are errors, and software clears the bit as it enables the emit
+    model.credit_return()
+    assert credit_err(model) == 1
+    assert model.counters["credit_errors"] == 1
+    model.reg_write(ADDR_STATUS, 0xC)
+    model.reg_write(ADDR_CONTROL, 3)
+    assert model.reg_read(ADDR_STATUS) == 0b011
+
+
 def depth(model):
     return (model.reg_read(ADDR_STATUS) >> 16) & 0x7FF
 
