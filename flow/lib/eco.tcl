@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/util.tcl
 source flow/lib/report_clock.tcl
 source flow/lib/report_timing.tcl
+source flow/lib/extract.tcl
 set ::clock_tree_built 1
 source flow/$block/eco.tcl
 source flow/lib/layout_sum.tcl
@@ -11,21 +12,8 @@ check_layout_sum $eco_changes $build_dir/$stage_input
 set block_db [ord::get_db_block]
 sta::make_equiv_cells [get_libs *]
 
-# parasitics
-# As in the final stage, OpenROAD's extractor reads the DEF, and the
-# constraints are read once the wires are in and the SPEF again after them.
-proc extract_layout {layout} {
-  global build_dir
-  exec env EXTRACT_LAYOUT=$layout openroad -no_splash -no_init -exit flow/lib/extract.tcl \
-    >& $build_dir/logs/extract_$layout.log
-  read_spef $build_dir/$layout.spef
-}
-read_spef $build_dir/6_final.spef
-read_modes
-read_spef $build_dir/6_final.spef
-if {[info exists ::env(FINAL_TIMING_TCL)]} {
-  source $::env(FINAL_TIMING_TCL)
-}
+# parasitics and constraints
+read_parasitics $build_dir/6_final.spef
 
 # Worst slack of the paths that end at a pin, over the scenes of one corner
 # in every mode, or "" where none ends there.

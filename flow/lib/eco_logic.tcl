@@ -6,6 +6,7 @@ source flow/lib/setup.tcl
 source flow/lib/util.tcl
 source flow/lib/report_clock.tcl
 source flow/lib/report_timing.tcl
+source flow/lib/extract.tcl
 source flow/lib/scan.tcl
 set ::clock_tree_built 1
 source flow/$block/$eco_name.tcl
@@ -13,19 +14,7 @@ set db [ord::get_db]
 set block_db [ord::get_db_block]
 sta::make_equiv_cells [get_libs *]
 
-proc extract_layout {layout} {
-  global build_dir
-  exec env EXTRACT_LAYOUT=$layout openroad -no_splash -no_init -exit flow/lib/extract.tcl \
-    >& $build_dir/logs/extract_$layout.log
-  read_spef $build_dir/$layout.spef
-}
-
-read_spef $start_dir/7_eco.spef
-read_modes
-read_spef $start_dir/7_eco.spef
-if {[info exists ::env(FINAL_TIMING_TCL)]} {
-  source $::env(FINAL_TIMING_TCL)
-}
+read_parasitics $start_dir/7_eco.spef
 report_scene_slack $report_dir/eco_logic_before.slack.rpt
 
 # routing settings as in the route stage

@@ -4,6 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/util.tcl
 source flow/lib/report_clock.tcl
 source flow/lib/report_timing.tcl
+source flow/lib/extract.tcl
 set ::clock_tree_built 1
 
 # fill
@@ -24,27 +25,8 @@ if {[file size $report_dir/final.drc.rpt] > 0} {
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
-# parasitics
-# The kit has one set of extraction rules, which serves both corners.
-# OpenROAD's extractor reads them on the DEF, as sign-off does. The router's
-# own extraction prices the wide wires of the clock trunk by their width and
-# reads about 6% more capacitance elsewhere, which put fast-corner hold at an
-# input 3.5 ps above sign-off's.
-exec env EXTRACT_LAYOUT=6_final openroad -no_splash -no_init -exit flow/lib/extract.tcl >& $build_dir/logs/extract.log
-read_spef $build_dir/6_final.spef
-
-# constraints
-# The port delays count from a register near the mean clock arrival, which
-# is taken when the SDC is read, so it is read once the wires are in. Nets
-# that the first mode's SDC has timed keep their reduced models through the
-# loads of the next, which put shift hold up to 64 ps low until the SPEF is
-# read again.
-read_modes
-read_spef $build_dir/6_final.spef
+# parasitics and constraints
+extract_layout 6_final
 
 # reports
-# The router's own settings for the final timing come through a hook.
-if {[info exists ::env(FINAL_TIMING_TCL)]} {
-  source $::env(FINAL_TIMING_TCL)
-}
 report_stage final

@@ -53,23 +53,12 @@ source flow/lib/util.tcl
 source flow/lib/wires.tcl
 source flow/lib/report_clock.tcl
 source flow/lib/report_timing.tcl
+source flow/lib/extract.tcl
 set ::clock_tree_built 1
 set db [ord::get_db]
 set block_db [ord::get_db_block]
 
-proc extract_layout {layout} {
-  global build_dir
-  exec env EXTRACT_LAYOUT=$layout openroad -no_splash -no_init -exit flow/lib/extract.tcl \
-    >& $build_dir/logs/extract_$layout.log
-  read_spef $build_dir/$layout.spef
-}
-
-read_spef $start_dir/7_eco.spef
-read_modes
-read_spef $start_dir/7_eco.spef
-if {[info exists ::env(FINAL_TIMING_TCL)]} {
-  source $::env(FINAL_TIMING_TCL)
-}
+read_parasitics $start_dir/7_eco.spef
 report_scene_slack $report_dir/${eco_name}_before.slack.rpt
 
 # netlist queries
