@@ -136,7 +136,7 @@ final: $(BUILD_DIR)/6_final.odb
 # the final DEF. The stage's output is the layout that is signed off and
 # handed over, also when its list is empty.
 ECO_CHANGES := eco/$(CONFIG_NAME).changes
-INPUTS_eco = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(ECO_CHANGES) $(SDC_FILES) $(STAGE_COMMON) \
+INPUTS_eco = $(addprefix $(BUILD_DIR)/6_final.,odb def spef) $(ECO_CHANGES) $(SDC_FILES) $(STAGE_COMMON) \
   $(ECO_FILES) flow/lib/extract.tcl $(wildcard tools/final_timing.tcl) $(ROUTE_FILES) $(ROUTE_HOOKS) $(PNR_FILES)
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha256
 	$(PNR) eco
@@ -158,12 +158,13 @@ eco: $(BUILD_DIR)/7_eco.odb $(ECO_WIRES)
 # The change list comes from the sign-off command's timing of the final
 # stage's layout. The command fails while an endpoint misses its margin,
 # which is what the list is for, so its verdict is left to the script. The
-# list names the sum of the final database, from which the ECO stage starts.
+# list names the sums of the final DEF, SPEF and database, which the ECO
+# stage checks before it reads them.
 ECO_SIGNOFF_OUT = build/signoff_pre/$(CONFIG_NAME)
 eco-changes: $(BUILD_DIR)/6_final.def
 	$(MAKE) --no-print-directory gds LAYOUT=6_final
 	$(SIGNOFF_ENV) signoff run $(CONFIG) -D layout=6_final --only timing --out $(ECO_SIGNOFF_OUT) > /dev/null || true
-	python3 scripts/eco_changes.py $(ECO_SIGNOFF_OUT) -o $(ECO_CHANGES) --margin-ps 6 --layout $(BUILD_DIR)/6_final.odb
+	python3 scripts/eco_changes.py $(ECO_SIGNOFF_OUT) -o $(ECO_CHANGES) --margin-ps 6 --layout $(BUILD_DIR)/6_final
 	@cat $(ECO_CHANGES)
 
 # the layout that is signed off and handed over

@@ -142,19 +142,30 @@ def test_unparsed_report_fails(tmp_path):
     assert "report.json" in result.stdout
 
 
-def test_list_names_the_sum_of_its_layout(tmp_path):
-    layout = tmp_path / "6_final.odb"
-    layout.write_bytes(b"final layout\n")
+def write_layout(folder):
+    contents = {kind: f"final layout {kind}\n".encode() for kind in ("def", "spef", "odb")}
+    for kind, content in contents.items():
+        (folder / f"6_final.{kind}").write_bytes(content)
+    return folder / "6_final", contents
+
+
+@pytest.mark.parametrize("named", ["6_final", "6_final.odb"])
+def test_list_names_the_sums_of_its_layout(tmp_path, named):
+    stem, contents = write_layout(tmp_path)
     output = tmp_path / "block.changes"
-    result = run(make_run(tmp_path / "run"), output, "--layout", str(layout))
+    result = run(make_run(tmp_path / "run"), output, "--layout", str(tmp_path / named))
     assert result.returncode == 0, result.stdout
-    digest = hashlib.sha256(b"final layout\n").hexdigest()
-    assert f"# start layout {layout} sha256 {digest}\n" in output.read_text()
+    lines = [line for line in output.read_text().splitlines() if line.startswith("# start layout ")]
+    assert lines == [f"# start layout {stem}.{kind} sha256 {hashlib.sha256(content).hexdigest()}"
+                     for kind, content in contents.items()]
 
 
-def test_missing_layout_fails(tmp_path):
+@pytest.mark.parametrize("kind", ["def", "spef", "odb"])
+def test_layout_without_one_of_its_files_fails(tmp_path, kind):
+    stem, _ = write_layout(tmp_path)
+    Path(f"{stem}.{kind}").unlink()
     output = tmp_path / "block.changes"
-    result = run(make_run(tmp_path / "run"), output, "--layout", str(tmp_path / "6_final.odb"))
+    result = run(make_run(tmp_path / "run"), output, "--layout", str(stem))
     assert result.returncode == 1
-    assert "6_final.odb" in result.stdout
+    assert f"6_final.{kind}" in result.stdout
     assert not output.exists()

@@ -8,7 +8,7 @@ source flow/lib/extract.tcl
 set ::clock_tree_built 1
 source flow/$block/eco.tcl
 source flow/lib/layout_sum.tcl
-check_layout_sum $eco_changes $build_dir/$stage_input
+check_layout_sum $eco_changes $build_dir/[file rootname $stage_input]
 set block_db [ord::get_db_block]
 sta::make_equiv_cells [get_libs *]
 

@@ -9,10 +9,10 @@
 #   size INSTANCE MASTER   another size of the instance's cell
 #   buffer PIN MASTER      a buffer in front of the load pin PIN
 # scripts/eco_changes.py writes hold items from a sign-off run of the final
-# DEF, and names the database written beside that DEF, which the stage
-# starts from, in a line
+# DEF, and names that DEF, the SPEF and the database written with it, each
+# in a line
 #   # start layout PATH sha256 SUM
-# The stage stops unless its 6_final.odb has that sum.
+# The stage stops unless its 6_final.def, .spef and .odb have those sums.
 set eco_changes eco/tern_cfl.changes
 if {$revision eq "revb"} {
   set eco_changes eco/tern_cfl_revb.changes
