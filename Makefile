@@ -37,7 +37,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
-.PHONY: check-spares check-chains check-hold-margin spare-picture signoff-ci-eco release-1.3-layouts signoff-eco-all
+.PHONY: check-spares check-chains check-hold-margin spare-picture
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -421,14 +421,8 @@ signoff-ci:
 check-floorplan-revb:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb check-floorplan
 
-# the patched copy of the credit_err ECO: its model tests, design and bench
-signoff-ci-eco:
-	$(MAKE) --no-print-directory ECO=credit_err eco-source
-	python3 -m pytest -q build/$(BLOCK)_credit_err/src/tests/test_model.py
-	signoff run signoff/$(BLOCK)_credit_err.toml --only lock,design,bench --out build/signoff_ci_eco
-
 # Every step runs, and the last line counts them.
-CI_STEPS := test signoff-ci signoff-ci-eco place equiv early check-floorplan check-floorplan-revb
+CI_STEPS := test signoff-ci place equiv early check-floorplan check-floorplan-revb
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -467,41 +461,16 @@ signoff-all:
 	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb signoff || status=1; \
 	exit $$status
 
-# The release: release 1.4.1, the credit_err ECO layouts of both revisions,
-# signed off with the release bars. They are built from the 1.3 layouts,
-# which are built on the way and compared with release 1.3's sums (run R8).
-# Then each layout's held layers with no exception (signoff-held, --only
-# frozen,faults), and the sums of what is handed over but not committed. It
-# is run from a clean checkout with build/ empty. Release 1.3's own verdict
-# stands in R8.
-RELEASE_ECO := credit_err
+# The release: both revisions from the RTL to the ECO stage's layout and
+# its GDS, each signed off with the release bars and its own checks, then
+# the sums of what is handed over but not committed. It is run from a clean
+# checkout with build/ empty.
 RELEASE_SUMS := build/release.sha256
-RELEASE_1_3_SUMS := runs/release_1_3.sha256
-RELEASE_FILES = $(foreach name,$(BLOCK)_$(RELEASE_ECO) $(BLOCK)_revb_$(RELEASE_ECO),$(addprefix build/$(name)/8_eco.,odb def gds v spef))
-
-release-1.3-layouts:
-	$(MAKE) --no-print-directory eco gds build/$(BLOCK)/7_eco.v
-	$(MAKE) --no-print-directory REVISION=revb BUILD_DIR=build/$(BLOCK)_revb eco gds build/$(BLOCK)_revb/7_eco.v
-	grep -v '^#' $(RELEASE_1_3_SUMS) | sha256sum -c
+RELEASE_FILES = $(foreach name,$(BLOCK) $(BLOCK)_revb,$(addprefix build/$(name)/7_eco.,odb def gds v spef))
 
 release:
-	status=0; $(MAKE) --no-print-directory release-1.3-layouts || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff SIGNOFF_ARGS=--release \
-	  || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
-	  signoff SIGNOFF_ARGS=--release || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff-held || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) \
-	  signoff-held || status=1; \
+	status=0; $(MAKE) --no-print-directory signoff-all SIGNOFF_ARGS=--release || status=1; \
 	sha256sum $(RELEASE_FILES) | tee $(RELEASE_SUMS); \
-	exit $$status
-
-# Both revisions' credit_err ECO layouts, one after the other, with every
-# view and record, as signoff-all does for the 1.3 layouts. Each names its
-# build folder, because this make exports its own.
-signoff-eco-all:
-	status=0; $(MAKE) --no-print-directory ECO=$(RELEASE_ECO) BUILD_DIR=build/$(BLOCK)_$(RELEASE_ECO) signoff || status=1; \
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) REVISION=revb BUILD_DIR=build/$(BLOCK)_revb_$(RELEASE_ECO) signoff || status=1; \
 	exit $$status
 
 clean:
