@@ -1,22 +1,51 @@
 #!/bin/sh
 set -eu
 
-release=${1:?usage: scripts/rebuild_release.sh 1.1|1.2|1.4}
+usage="usage: scripts/rebuild_release.sh [--check] 1.1|1.2|1.3|1.4|1.4.1"
+check_only=0
+if [ "${1:-}" = --check ]; then
+    check_only=1
+    shift
+fi
+release=${1:?$usage}
+if [ $# -ne 1 ]; then
+    echo "$usage" >&2
+    exit 2
+fi
 case $release in
     1.1) commit=ce283b3 ;;
     1.2) commit=4f2204f ;;
+    1.3) commit=48cb186 ;;
     1.4) commit=3fdf1c3 ;;
+    1.4.1) commit=4885f15 ;;
     *) echo "rebuild_release.sh: no release $release" >&2; exit 2 ;;
 esac
-: "${FLOW_HOME:?rebuild_release.sh: FLOW_HOME must name the flow installation}"
 
+# the release run's sums, which name the commit that it ran on
 top=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 sums=$top/runs/release_$(echo "$release" | tr . _).sha256
+if [ ! -f "$sums" ]; then
+    echo "rebuild_release.sh: no sums $sums" >&2
+    exit 2
+fi
 total=$(grep -vc '^#' "$sums" || true)
 if [ "${total:-0}" = 0 ]; then
     echo "rebuild_release.sh: no sums in $sums" >&2
     exit 2
 fi
+if ! head -n 1 "$sums" | grep -q " on commit $commit\$"; then
+    echo "rebuild_release.sh: $sums was not written on commit $commit: $(head -n 1 "$sums")" >&2
+    exit 2
+fi
+if ! git -C "$top" rev-parse --verify --quiet "$commit^{commit}" > /dev/null; then
+    echo "rebuild_release.sh: no commit $commit in this repository" >&2
+    exit 2
+fi
+if [ "$check_only" = 1 ]; then
+    echo "rebuild_release.sh: release $release, commit $commit, $total sums in $sums"
+    exit 0
+fi
+: "${FLOW_HOME:?rebuild_release.sh: FLOW_HOME must name the flow installation}"
 
 # fresh worktree at the release commit
 # A worktree left by an earlier run is removed with its build, so that
@@ -50,15 +79,17 @@ fi
 
 # credit_err ECO layouts on the 1.3 layouts, which are compared with the
 # sums of release 1.3 on the way
-if [ "$release" = 1.4 ]; then
-    (cd "$tree" && grep -v '^#' "$top/runs/release_1_3.sha256" | sha256sum -c -) || {
-        echo "rebuild $release: the 1.3 layouts differ from release 1.3's sums"
-        exit 1
-    }
-    build ECO=credit_err BUILD_DIR=build/tern_cfl_credit_err eco-spares gds build/tern_cfl_credit_err/8_eco.v
-    build ECO=credit_err REVISION=revb BUILD_DIR=build/tern_cfl_revb_credit_err \
-        eco-spares gds build/tern_cfl_revb_credit_err/8_eco.v
-fi
+case $release in
+    1.4 | 1.4.1)
+        (cd "$tree" && grep -v '^#' "$top/runs/release_1_3.sha256" | sha256sum -c -) || {
+            echo "rebuild $release: the 1.3 layouts differ from release 1.3's sums"
+            exit 1
+        }
+        build ECO=credit_err BUILD_DIR=build/tern_cfl_credit_err eco-spares gds build/tern_cfl_credit_err/8_eco.v
+        build ECO=credit_err REVISION=revb BUILD_DIR=build/tern_cfl_revb_credit_err \
+            eco-spares gds build/tern_cfl_revb_credit_err/8_eco.v
+        ;;
+esac
 
 # comparison with the release run's sums
 report=$(cd "$tree" && grep -v '^#' "$sums" | sha256sum -c - || true)
