@@ -37,7 +37,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds views power-sources picture equiv bench model early check-floorplan test ci signoff-ci signoff clean FORCE
 .PHONY: own-checks check-cells check-clock check-floorplan-final check-floorplan-revb check-views signoff-all eco eco-changes eco-signoff handoff release hold-buffers
-.PHONY: check-spares check-chains check-hold-margin spare-picture
+.PHONY: check-slices check-spares check-chains check-hold-margin spare-picture
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
@@ -291,7 +291,7 @@ OWN_DIR = $(BUILD_DIR)/own_checks
 OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(BUILD_DIR)/$(OWN_STAGE).v
 OWN_REPORT = $(BUILD_DIR)/reports/own_checks.txt
-OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock floorplan views spares chains hold_margin
+OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock slices floorplan views spares chains hold_margin
 
 need = { test -f $(1) || { echo "summary: missing $(1)"; exit 1; }; }
 
@@ -336,6 +336,14 @@ check-clock:
 	  $(CLOCK_DESIGN) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_IDEAL=$(CLOCK_IDEAL) CLOCK_REPORT=$(CLOCK_REPORT) \
 	  openroad -no_init -exit scripts/clock_arrivals.tcl && \
 	  python3 scripts/check_clock.py $(CLOCK_REPORT))
+
+# The gate copies of each bit slice share one clock net, so that
+# consecutive stages part only below it.
+GATE_COPIES = $(BUILD_DIR)/reports/place.gate_copies.tsv
+
+check-slices:
+	$(call own_check,slices,$(OWN_DEF),\
+	  $(call need,$(OWN_DEF)) && $(call need,$(GATE_COPIES)) && python3 scripts/check_slices.py $(OWN_DEF) --copies $(GATE_COPIES))
 
 # utilization as sign-off counts it, with the rest of the floorplan check
 check-floorplan-final:

@@ -6,7 +6,7 @@ import re
 import statistics
 import sys
 
-MAX_INSERTION_PS = 350.0
+MAX_INSERTION_PS = 320.0
 MACRO_LEAD_PS = (50.0, 150.0)
 SLOT_MACRO = "fakeram7_256x256"
 SLOT_MACROS = 8

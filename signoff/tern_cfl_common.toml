@@ -112,3 +112,9 @@ reason = "bits 15:0 of word 3 of an update are ignored, because every merge sets
 [[goal]]
 figure = "bench_backlog_records_per_cycle"
 min = 0.70
+
+# port skew of the 1.5 tree, the worst of every corner and mode that the
+# clocks check reports
+[[goal]]
+figure = "port_skew_ns"
+max = 0.015

@@ -1,9 +1,22 @@
 # clock cells
 set trunk_cell BUFx16f_ASAP7_75t_L
+set slice_small_cell BUFx12f_ASAP7_75t_L
+set slice_large_cell BUFx16f_ASAP7_75t_L
 set row_cells {south BUFx16f_ASAP7_75t_L north BUFx24_ASAP7_75t_L}
 set macro_cell BUFx12f_ASAP7_75t_L
 set leaf_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# slice branch loads
+# An ICG clock pin takes about 2.1 fF at SS, and the traced slice nets of the
+# earlier tree carried 0.14 fF of wire per micron of their span.
+set gate_clock_pin_ff 2.1
+set slice_wire_ff_per_um 0.14
+set slice_small_load_ff 25
+
+# A narrow gate's registers that end this much after the tree's mean in the
+# placement estimate, which the routed tree exceeds, take a tap one buffer up.
+set narrow_gate_late_ps 8
 
 # landmarks
 # The band lies between the macro rows. The trunk reaches it at its bottom
@@ -52,6 +65,99 @@ set trunk_net_names [list clk {*}[lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells {clk_root clk_band clk_middle}]
 set_dont_touch [get_nets $trunk_net_names]
 
+# slice branches
+# Each slice of the pipeline and of the emit window copies its bits from
+# stage to stage behind a copy of each stage's gate. The copies of one slice
+# hang on a net of their own, driven by a buffer at the centre of the copies,
+# so that the paths between consecutive stages part only below that buffer.
+# The net is kept whole while the tree is built, and the tree builder
+# balances the branch behind the buffer, gates and their trees included,
+# against the rest of the tree.
+source flow/lib/clock_gates.tcl
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
+        lappend registers [$inst getName]
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# A bus whose registers stand behind more than one gate was sliced, and its
+# gates join the slice of their registers. Gates of narrow buses alone stay
+# on the tree.
+set gate_buses {}
+set bus_gates {}
+dict for {group patterns} $gate_copy_groups {
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] || [string match ${pattern}_s* [$inst getName]]} {
+        foreach register [gate_registers $inst] {
+          lassign [register_bus $register] bus index
+          dict set gate_buses $inst $bus $index
+          dict set bus_gates $bus $inst 1
+        }
+        dict set gate_group $inst $group
+      }
+    }
+  }
+}
+set slice_gates {}
+dict for {inst buses} $gate_buses {
+  dict for {bus index} $buses {
+    if {[dict size [dict get $bus_gates $bus]] > 1} {
+      dict lappend slice_gates "[dict get $gate_group $inst] [expr {$index / $gate_copy_slice}]" $inst
+      break
+    }
+  }
+}
+
+# The buffer takes the larger cell where the copies' pins and the wire
+# between them, estimated from their span, pass the smaller cell's load.
+set slice_nets {}
+dict for {slice gates} $slice_gates {
+  lassign $slice group number
+  set xs [lmap gate $gates {microns [lindex [$gate getLocation] 0]}]
+  set ys [lmap gate $gates {microns [lindex [$gate getLocation] 1]}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set load [expr {[llength $gates] * $gate_clock_pin_ff + ($x_high - $x_low + $y_high - $y_low) * $slice_wire_ff_per_um}]
+  set master [expr {$load > $slice_small_load_ff ? $slice_large_cell : $slice_small_cell}]
+  set buffer [clock_buffer clk_slice_${group}_$number $master [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+  [$buffer findITerm A] connect $register_net
+  set net [drive $buffer clk_slice_${group}_$number]
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend slice_nets [$net getName]
+  dict incr slice_cells $master
+}
+set_dont_touch [get_cells $slice_nets]
+set_dont_touch [get_nets $slice_nets]
+puts "clock: [dict size $slice_gates] slices of gate copies on a branch each, [join [lmap {cell count} $slice_cells {expr {"$count $cell"}}] {, }]"
+
 # register trees
 # The slot macros are left off while the tree is built, so that it balances
 # the registers alone, and are hung on their own branch after it. clk_reg
@@ -66,6 +172,8 @@ foreach inst $rams {
   [$inst findITerm clk] disconnect
 }
 clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells 0] -apply_ndr none -max_skew 10
+unset_dont_touch [get_cells $slice_nets]
+unset_dont_touch [get_nets $slice_nets]
 
 # macro branch
 # Both rows are tapped off the trunk where it reaches the band, ahead of
@@ -112,111 +220,40 @@ dict for {bank pair} $bank_rams {
 }
 set_dont_touch [get_cells [lmap inst $macro_cells {$inst getName}]]
 
-# copies of the pipeline's clock gates
-# The tree builder takes each copy as a sink of its own, and may hang the
-# copies of one slice on different leaves. The copies of a group's slice
-# move to the leaf net that most of them share, so that the paths between their
-# registers part only at the gates.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# narrow gates
+# A gate whose buses are too narrow to slice stays on the leaf that the tree
+# builder gave it. Where its few registers end well after the tree's mean,
+# as the index registers at the ports did, the gate moves to the net above
+# its leaf, which is one buffer earlier.
+set narrow_gates [lmap gate [dict keys $gate_group] {
+  expr {[lsearch -exact [concat {*}[dict values $slice_gates]] $gate] < 0 ? $gate : [continue]}
+}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "is_clock"] {
+  dict set register_arrivals [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
+}
+set tree_mean [expr {[tcl::mathop::+ {*}[dict values $register_arrivals]] / [dict size $register_arrivals]}]
+set retapped {}
+foreach gate $narrow_gates {
+  set arrivals {}
+  foreach name [gate_registers $gate] {
+    set register [$block findInst $name]
+    if {[dict exists $register_arrivals $register]} {
+      lappend arrivals [dict get $register_arrivals $register]
     }
   }
-  return ""
-}
-
-# Moves a gate's clock pin to a net, and removes the tree buffers that are
-# left driving nothing.
-proc hang_gate {gate net} {
+  if {![llength $arrivals]} continue
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $tree_mean}]
+  puts [format "clock: narrow gate %s, %d registers, %+.1f ps from the mean" [$gate getName] [llength $arrivals] $late]
+  if {$late < $narrow_gate_late_ps} continue
   set pin [$gate findITerm CLK]
-  set old [$pin getNet]
-  if {$old eq $net} return
+  set leaf [[net_driver [$pin getNet]] getInst]
+  set above [[$leaf findITerm A] getNet]
   $pin disconnect
-  $pin connect $net
-  while {![llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-    set buffer [[net_driver $old] getInst]
-    set above [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $old
-    set old $above
-  }
+  $pin connect $above
+  lappend retapped "[$gate getName] [format %+.1f $late] ps"
 }
-
-# registers below a gate, through the tree's buffers
-source flow/lib/clock_gates.tcl
-proc gate_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
-        lappend registers [$inst getName]
-      } elseif {[$inst findITerm Y] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $registers
-}
-
-# A bus whose registers stand behind more than one gate was sliced, and its
-# gates take the slice of their registers. Gates of narrow buses alone stay
-# where the tree builder put them.
-set gate_buses {}
-set bus_gates {}
-dict for {group patterns} $gate_copy_groups {
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]] || [string match ${pattern}_s* [$inst getName]]} {
-        foreach register [gate_registers $inst] {
-          lassign [register_bus $register] bus index
-          dict set gate_buses $inst $bus $index
-          dict set bus_gates $bus $inst 1
-        }
-        dict set gate_group $inst $group
-      }
-    }
-  }
-}
-set slice_gates {}
-dict for {inst buses} $gate_buses {
-  dict for {bus index} $buses {
-    if {[dict size [dict get $bus_gates $bus]] > 1} {
-      dict lappend slice_gates "[dict get $gate_group $inst] [expr {$index / $gate_copy_slice}]" $inst
-      break
-    }
-  }
-}
-set moved 0
-set shared_nets {}
-dict for {slice gates} $slice_gates {
-  set counts {}
-  foreach gate $gates {
-    dict incr counts [[$gate findITerm CLK] getNet]
-  }
-  set shared [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
-  lappend shared_nets $shared
-  foreach gate $gates {
-    if {[[$gate findITerm CLK] getNet] ne $shared} {
-      hang_gate $gate $shared
-      incr moved
-    }
-  }
-}
-# The leaves that took a slice's gates drive more than the tree builder
-# sized them for, so each takes the trunk's cell.
-set leaf_master [[ord::get_db] findMaster $leaf_cell]
-set sized 0
-foreach net [lsort -unique $shared_nets] {
-  set buffer [[net_driver $net] getInst]
-  if {[[$buffer getMaster] getName] ne $leaf_cell} {
-    $buffer swapMaster $leaf_master
-    incr sized
-  }
-}
-puts "clock: [dict size $slice_gates] slices of gate copies, $moved copies moved to their slice's leaf,\
-  $sized leaf buffers made $leaf_cell"
+puts "clock: [llength $narrow_gates] gates of narrow buses, [llength $retapped] moved one buffer up:\
+  [join $retapped {, }]"
