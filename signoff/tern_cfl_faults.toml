@@ -69,6 +69,21 @@ fails = "bench:run/test=latency"
 patch = "tests/faults/wb_fast_sets_flag.patch"
 fails = "bench:run/test=latency"
 
+# CREDIT_ERR, a clearing write winning over an error on the same edge
+[[fault]]
+patch = "tests/faults/f15_clear_over_set.patch"
+fails = "bench:run/test=regport"
+
+# CREDIT_ERR, set term on an outstanding count one cycle old
+[[fault]]
+patch = "tests/faults/f15_stale_outstanding.patch"
+fails = "bench:run/test=credit"
+
+# CREDIT_ERR, cleared by a write of 0 to bit 3
+[[fault]]
+patch = "tests/faults/f15_clear_by_zero.patch"
+fails = "bench:run/test=regport"
+
 # I1, Revision B's strip
 # Both revisions are placed again, and Revision B is judged against the base.
 [[fault]]
