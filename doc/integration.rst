@@ -7,18 +7,14 @@ These notes give what the chip needs to place, power, clock and test a copy.
 The ports and registers are described in the Tern-CFL interface, and the
 design and its derivations in the Tern-CFL specification.
 
-Release 1.4.1 delivers both revisions of release 1.3 with one metal-only
-ECO: the sticky flag ``CREDIT_ERR`` (``STATUS`` bit 3, write 1 to clear),
-built from spare cells of 1.3. Every cell of 1.3 keeps its master and
-place, and every wire of 1.3 that the change does not need stays, so the
-base layers, M1 and every layer from V4 up are those of 1.3, and the chip
-team remakes the masks of M2, M3, M4 and V1, V2, V3 alone (see Release
-1.4.1 masks and spares). Release 1.4 made the same change on twelve masks,
-V1 to V6 and M2 to M7. The outlines, pins, ports, port budgets, power grid,
-clock tree, macro places and scan chains are those of release 1.3; the
-register map is 1.3's with ``CREDIT_ERR`` added. The RTL on the project's
-main line is 1.3's; the flag comes as ``eco/credit_err.patch`` (the
-Tern-CFL interface, Register port).
+Release 1.5 builds both revisions again from RTL that holds the sticky flag
+``CREDIT_ERR`` (``STATUS`` bit 3, write 1 to clear). Releases 1.4 and 1.4.1
+added the flag to the 1.3 layouts as a metal-only change on spare cells,
+whose masks are listed in Tern-CFL release 1.4.1. In 1.5 synthesis builds it
+with the rest of the logic, so every spare cell is free. The outlines, pins,
+ports, port budgets, power grid and macro places are those of release 1.3,
+and the register map is 1.3's with ``CREDIT_ERR`` added (the Tern-CFL
+interface, Registers).
 
 Outline and pins
 ----------------
@@ -164,13 +160,6 @@ drivers of the neighbouring blocks itself. Paths through the slot and
 next-pointer macros rest on their typical-only views, as in the block's own
 sign-off.
 
-Release 1.4.1's views are those of the ECO layouts, ``8_eco``, in
-``handoff/tern_cfl_credit_err`` and ``handoff/tern_cfl_revb_credit_err``,
-written by ``make ECO=credit_err views`` (with ``REVISION=revb`` for
-Revision B) into ``build/tern_cfl_credit_err/views`` and
-``build/tern_cfl_revb_credit_err/views``. Their timing arcs are 1.3's;
-``reg_rdata[3]`` now carries the flag.
-
 The project's check of the views (``make check-views``, part of the own
 checks of ``make signoff``) holds the LEF's size and pins to the final DEF,
 each model's pins and clocks to the design, and the slow model's minimum
@@ -224,43 +213,3 @@ fix does not need can stay on its tie. Everything is routed on metal and
 vias only. A flop used as a register takes its clock and scan connections
 as they stand, and its ``QN`` output, which already drives the next scan
 input, is connected to the fix's load as well.
-
-Release 1.4.1 masks and spares
-------------------------------
-
-The ECO ``credit_err`` took one spare flop and nine spare gates in each
-revision: the flop and eight gates of island ``spare_i60``, and the read
-term's ``OAI22`` of ``spare_i57`` in the base and of ``spare_i58`` in
-Revision B. Islands within 5 um of a port pin were left out. Every wire of
-1.3 stays; 23 nets in each revision gain or lose pins and take new wire on
-M2 to M4, and the router moved one neighbour in the base by an M2 patch. A
-comparison of each revision's 1.3 and 1.4.1 GDS files, layer by layer
-(``scripts/mask_diff.py``, ``make ECO=credit_err mask-diff``), finds these
-layers changed, and every other layer unchanged, the base layers, M1 and V4
-to M9 among them:
-
-======  ====================================================
-mask    change
-======  ====================================================
-V1      vias onto the spare pins and the moved pin, and off the
-        tie nets' pins
-M2      wires of the touched nets, one neighbour's patch (base)
-V2, V3  vias of the touched nets
-M3, M4  wires of the touched nets
-======  ====================================================
-
-The list is ``handoff/tern_cfl_credit_err/masks.tsv`` and
-``handoff/tern_cfl_revb_credit_err/masks.tsv``, with the area of each
-layer's difference. A chip team that holds the 1.3 masks remakes these six;
-one that has made 1.4's twelve goes back to 1.3's V4 to V6 and M5 to M7 and
-remakes the six. The spare maps mark each used spare with its function in
-the column ``function`` (``free`` for the rest). Of the 737 spare gates and
-flops, 727 stay free in each revision: 65 islands are whole, the second
-island used keeps all but its ``OAI22``, and island i60 keeps its ``XOR2``
-and its ``BUFx2`` and nothing else, so the next fix near the register block
-takes its spares from the islands around it. With those ten spares used,
-the farthest logic cell lies 35.59 um from a free spare of some kind in the
-base (an ``OAI22``) and 35.05 um in Revision B (an ``AOI22``), against
-24.1 um in 1.3 (runs S15 and B9); the
-spare check reports that reach on an ECO layout and does not hold it to
-25 um.

@@ -244,10 +244,6 @@ address   register            bits    field             access   reset
    sets ``EMIT_EN`` again, after the engine has returned or discarded its old
    credits.
 
-   The bit is in the release 1.4 layouts only. The RTL under ``rtl/`` stays
-   at release 1.3, where bit 3 reads 0 and ignores writes, and make builds
-   release 1.4 from a copy of it patched by ``eco/credit_err.patch``.
-
 ``OUTSTANDING``
    Credits reserved and not yet returned, 0 to 255.
 

@@ -262,8 +262,8 @@ address  register             contents
 0x0000   ``CONTROL``          ``UPD_EN``, ``EMIT_EN``
 0x0004   ``CREDIT_LIMIT``     ``LIMIT``
 0x0008   ``STATUS``           ``INIT_DONE``, ``LIST_EMPTY``,
-                              ``RESET_SEEN``, ``OUTSTANDING``,
-                              ``LIST_DEPTH``
+                              ``RESET_SEEN``, ``CREDIT_ERR``,
+                              ``OUTSTANDING``, ``LIST_DEPTH``
 0x0010   ``UPD_ACCEPTED``     32-bit counter
 0x0014   ``UPD_CONFLATED``    32-bit counter
 0x0018   ``REC_SENT``         32-bit counter
@@ -280,6 +280,19 @@ WR write that finds its slot clean (``write_valid & !conflated``) and down on
 the ``rec_valid`` register, and both on one edge leave it unchanged. A bit
 toggles when every bit below it is 1 on the way up, or 0 on the way down, so
 no adder chain sets the counter's timing.
+
+``CREDIT_ERR`` is held in ``u_regs.credit_err``, one flop on the ungated
+``clk``, reset with the other registers. It is set by ``credit_error``, the
+emit's return that finds no credit outstanding (``crd_return & init_done &
+(outstanding == 0)``), which is also the count enable of ``CREDIT_ERRORS``,
+and cleared by a ``STATUS`` write with bit 3 at 1::
+
+   credit_err' = !rst & (credit_error | (credit_err & !(write_status & access_wdata[3])))
+
+An error and a clearing write on one edge therefore leave it set, and a
+``STATUS`` write with bit 3 at 0 leaves it alone. It is bit 3 of the
+``STATUS`` read value, which the read-data hold loads at the access edge, so
+a read returns the flag as it stood before that edge.
 
 Resets
 ------
@@ -302,14 +315,14 @@ shows cleared counters, while the acknowledge of a read is still crossing
 (review finding R10).
 
 ``rst_n`` alone
-   Slots, flags, list, window, credits and counters are cleared, the
-   registers take their reset values (``EMIT_EN`` = 0, ``RESET_SEEN`` = 1),
-   and the sweep runs again. The strategy engine may still hold records and credits from before
-   the reset, so software enables the emit again only after it has returned
-   or discarded them, and returns that arrive in between count as credit
-   errors (R7). The handshake flops are untouched, so a read whose
-   acknowledge is crossing keeps its data (R5), and a pending access completes
-   after the sweep.
+   Slots, flags, list, window, credits and counters are cleared, the registers
+   take their reset values (``EMIT_EN`` = 0, ``RESET_SEEN`` = 1,
+   ``CREDIT_ERR`` = 0), and the sweep runs again. The strategy engine may
+   still hold records and credits from before the reset, so software enables
+   the emit again only after it has returned or discarded them, and returns
+   that arrive in between count as credit errors and set ``CREDIT_ERR`` (R7).
+   The handshake flops are untouched, so a read whose acknowledge is crossing
+   keeps its data (R5), and a pending access completes after the sweep.
 
 ``rst_reg_n`` alone
    The ``clk_reg`` side drops ``reg_ack`` and forgets the access. The ``clk``
@@ -1139,15 +1152,14 @@ the 1.3 release notes; the change comes as ``eco/credit_err.patch``, which
 make applies to a copy of the RTL, the model, the model tests and the bench
 under ``build/tern_cfl_credit_err/src``.
 
-Function. The flag is set at the edge at which ``CREDIT_ERRORS`` counts a
-credit error, and a write of 1 to bit 3 clears it; an error and a clearing
-write on one edge leave it set. A ``clk`` reset clears it and a ``clk_reg``
-reset alone leaves it. In the RTL it is one flop of ``cfl_regs`` on the
-ungated ``clk``::
+This section and the next describe releases 1.4 and 1.4.1 as built at their
+release commits, ``3fdf1c3`` and ``4885f15`` (runs R9 and R11). From release
+1.5 the flag is in the RTL (Register port), and the spare-cell stage
+``flow/lib/spare_eco.tcl`` stays in the flow library, with its checks, for
+the next metal-only fix.
 
-   flag' = !rst & (credit_error | (flag & !(write_status & wdata[3])))
-
-and bit 3 of the ``STATUS`` read value.
+Function. The patch adds the flag of Register port, one flop of
+``cfl_regs`` on the ungated ``clk``, and bit 3 of the ``STATUS`` read value.
 
 Nets of the layout. Synthesis merged ``credit_error`` (``crd_return`` AND
 ``init_done`` AND no credit outstanding) into the enable of the
@@ -1512,4 +1524,8 @@ Release 1.2 kept that RTL and carried ``LIST_DEPTH`` as a patch (Release 1.2:
 functional ECO ``list_depth``). The counter entered the RTL at commit
 ``b8e74ea``, with no other change to the RTL, and the RTL is frozen there.
 Releases 1.4 and 1.4.1 keep that RTL and carry ``CREDIT_ERR`` as a patch
-(Release 1.4: metal-only ECO ``credit_err`` on the spares).
+(Release 1.4: metal-only ECO ``credit_err`` on the spares). The flag entered
+the RTL for release 1.5 at commit ``98efcd3``, where ``eco/credit_err.patch``
+was applied to the RTL, the model and its tests with no other change, and
+the RTL is frozen there. The testbench is held to that of the 1.4.1 patched
+copy.
