@@ -22,7 +22,8 @@ release 1.4 run. W2 holds the trials of the ``credit_err`` patch's bench.
 E3 holds the trials of the spare-cell ECO stage of release 1.4.1 on six
 masks and E4 its trim of a pin that leaves a net with wire above M4, R10
 the rebuild of release 1.4 at its commit, S14, S15 and B9 the sign-off of
-the 1.4.1 layouts, and R11 the release 1.4.1 run.
+the 1.4.1 layouts, and R11 the release 1.4.1 run. V1 holds the bench,
+coverage, mutants and planted RTL faults of the 1.5 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +604,12 @@ the 1.4.1 layouts, and R11 the release 1.4.1 run.
      - 0
      - as S12 and B7
      - r11_release_1_4_1.rst
+   * - V1
+     - bench, coverage and mutants of the 1.5 RTL, 13 of 13 RTL faults caught
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - v1_rtl_1_5.rst
