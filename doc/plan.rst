@@ -578,8 +578,9 @@ runs north up the gap on M6 and M7 to the centre of the band (``y`` =
 with 72 nm spacing, because M6 and M7 allow only widths of 32, 160, 288, 416
 and 544 nm, so the architecture's double width (64 nm) is not a legal wire. The
 macros of both rows are tapped where the trunk reaches the band, at
-``y`` = 84 um, so that they lead the flops by 50 to 150 ps at SS. Insertion
-delay is at most 350 ps to every sink, flops and macros alike, at SS.
+``y`` = 84 um, so that they lead the flops by 50 to 150 ps at SS. Below the
+trunk the tree builder balances the registers to a skew bound of 10 ps, with
+the slot macros left off until it is done.
 
 The lead buys setup on the macro read path and hold at the macro inputs,
 which need about 50 ps. It must not exceed 150 ps, because a typical-only
@@ -592,8 +593,93 @@ The next-pointer macros are clocked like the flops, because their read loop
 runs from macro to macro and their few inputs can take hold buffers.
 ``clk_reg`` has its own small tree from the south gap to the ``clk_reg`` flops
 below the north gap. ``scan_en`` has a buffer tree. The skid buffer's
-``upd_*`` capture registers stay on the tree's own branch, at the lead of 0
-that Hold repair derives.
+``upd_*`` capture registers take no branch of their own. They sit behind the
+copies of the skid entries' gates on the pipeline's slice branches, and
+their arrival at FF must stay within the window on the tree's mean that
+Hold repair derives.
+
+The decoders and the strategy engine are balanced to an insertion delay of
+350 ps, which every sink, flops and macros alike, must meet at SS. The tree
+of both revisions is held to the targets below, with insertion 30 ps inside
+that limit (review finding I21).
+
+=========================================  =========  ======================
+figure                                     target     held by
+=========================================  =========  ======================
+insertion delay, every ``clk`` sink, SS    ≤ 320 ps   own check ``clock``
+port skew, worst of every corner and mode  ≤ 15 ps    goal ``port_skew_ns``
+hold cells on the merge stages             ≤ 200      ``make hold-buffers``,
+                                                      class ``m``
+hold cells in each revision                ≤ 1,500    ``make hold-buffers``
+=========================================  =========  ======================
+
+Port skew is taken as the worst item of every corner and mode that
+sign-off's ``clocks`` check reports, since the worst is not always at SS
+(review finding P21). The release notes name that item and give the
+measured figures of both revisions.
+
+Slice branches
+~~~~~~~~~~~~~~
+
+From the skid buffer to the write-back register the pipeline copies each
+512-bit word from stage to stage behind a clock gate per stage, with no
+logic or one small gate between, and the emit copies its window entries into the record
+register in the same way. Such a bit keeps its hold only while its launch and
+capture clocks share most of their path, so that the timer gives back the
+derate of the shared part (CRPR). At placement in the base revision, each
+32-bit slice of a bus of 8 or more registers behind one of the gates below
+takes a copy of the gate, placed at the centre of the slice's registers and
+connected to the gate's clock, enable and test enable.
+
+==========  ==================================================  ======
+group       gates copied                                        slices
+==========  ==================================================  ======
+pipeline    skid buffer entries, IS and merge stages up to WB   16
+emit        window entries and the record register              16
+==========  ==================================================  ======
+
+The registers of narrower buses stay on their gate, and a gate left with no
+register is removed. Revision B finds the copies in its start netlist, and
+equivalence pairs registers across copies of one gate.
+
+Before the tree is built, the clock script moves every copy of a slice onto
+a clock net of its own, ``clk_slice_<group>_<n>``, driven from the register
+net by a buffer at the centre of the copies. The buffer is a ``BUFx12f``,
+or a ``BUFx16f`` where the estimated load passes 25 fF, counting 2.1 fF for
+each copy's clock pin and 0.14 fF of wire per um of the copies' span (the
+half perimeter of the box around them). The net and its buffer are
+dont_touch while the tree is built, and the tree builder balances the branch
+behind the buffer, gates and their trees included, against the rest of the
+tree. The clock paths of consecutive stages of a bit therefore part only
+below the slice buffer. Release 1.3 moved the copies onto a shared leaf
+after the tree was built instead, and the tree behind a moved copy no longer
+matched its new arrival, so single copies ended up to 40 ps late (run C4).
+
+Gates of narrow buses, such as the index buses of 10 registers, stay on the
+leaves that the tree builder gives them. After the tree is built, the clock
+script estimates their registers' arrival on placement parasitics, and a
+gate whose registers end on average 8 ps or more after the mean of all
+``clk`` registers moves to the net above its leaf, one buffer earlier. The
+script prints each such gate's offset and the gates that moved.
+
+Every copy of one slice must stay on one clock net, or on sub-nets that each
+carry every stage of its bits, so that every bit's launch and capture clocks
+share that net. A split between two stages is allowed only where the pair's
+least hold slack at FF, less the CRPR credit of the path that the two
+share, exceeds 18.4 ps. The split removes that credit, and the tree builder
+may then leave the two branches as far apart as its 10 ps skew bound, with
+the capture late. The pair must still keep the 8.4 ps margin of the repair on
+global routes (Hold repair) without a hold cell, so it needs more than
+8.4 + 10 = 18.4 ps. The merge stages are far below that: the worst
+``rd_payload`` to ``mg_payload`` bit of release 1.3 kept 13.0 ps of hold,
+22.2 ps of it CRPR credit (run C3). Release 1.5 uses no split.
+
+The own check ``slices`` (``scripts/check_slices.py``, ``make
+check-slices``) reads each layout's DEF and the placement's list of gate
+copies, and fails unless every copy of each slice is on one clock net. It
+accepts no sub-nets, since no layout uses them. The planted fault
+``c5_merge_copy_moved``, which moves one merge copy onto another slice's net
+after the tree is built, must fail it.
 
 Timing plan
 -----------
@@ -693,7 +779,8 @@ Clock gates are ``ICGx*`` cells behind ``cfl_clock_gate``, with the test
 enable on ``scan_en``. Every register group of 32 bits or more that has an
 enable is gated: the skid buffer entries, the pipeline registers, the window
 entries, the record registers and the counters. In the pipeline and the emit
-each 32-bit slice of a wide bus takes a copy of its gate (Release 1.3).
+each 32-bit slice of a wide bus takes a copy of its gate, and the copies of
+one slice share a clock branch of their own (Clocking, Slice branches).
 
 Hold repair
 -----------
@@ -762,9 +849,14 @@ meet only with the delay cell, between 0.6 and 3.6 ps of shift, which is a
 lead on the mean of −1.3 to +1.7 ps in the base and −2.5 to +2.0 ps in
 Revision B. The lead is therefore set to 0, the middle of the common window.
 
-The capture registers take no branch of their own and stay on the tree's,
-and ``scripts/capture_paths.tcl`` measures their arrival against the mean
-and the hold of the paths on both of their sides. In the 1.1 base, branch
+The capture registers take no branch of their own. They hang on the
+pipeline's slice branches (Clocking, Slice branches), so their arrival
+follows the tree builder's balance of those branches, and port skew's 15 ps
+does not bound it. ``scripts/capture_paths.tcl`` therefore measures, on the
+layouts of both revisions, their arrival at FF against the mean and the hold
+of the paths on both of their sides, and the window above is the target in
+each. The release notes give the input port class (``d``) of ``make
+hold-buffers`` beside release 1.3's. In the 1.1 base, branch
 buffers tapped from the nets above them gave leads of −5.0 ps
 (``clk_core``) and +19.6 ps (``clk_trunk_north``) against −1.1 ps for the
 tree's branch. A branch at the 19.6 ps lead (run L1) left 2,553 hold cells
@@ -1063,28 +1155,14 @@ about 7 ps of derate over the 70 ps of clock path that the two did not share
 missed the 8 ps repair margin and took a delay cell. The 1.2 base carried
 1,144 of them on the merge stages' registers (review finding I13).
 
-The fix is made at the clock tree. At placement in the base revision, the
-gates of two groups are copied by bit slice. Each 32-bit slice of a bus of 8
-or more registers behind such a gate takes a copy of the gate, placed at the
-centre of the slice's registers and connected to the gate's clock, enable
-and test enable.
-
-==========  ========================================================
-group       gates copied
-==========  ========================================================
-pipeline    skid buffer entries, IS and merge stages up to WB
-emit        window entries and the record register
-==========  ========================================================
-
-The registers of narrower buses stay on their gate, and a gate left with no
-register is removed. Once the tree is built, the clock script moves the
-copies of each group's slice to the leaf net that most of them share and
-removes the tree buffers that then drive nothing. The clock paths of a bit's
-launch and capture registers therefore part only at their gates. Revision B
-finds the copies in its start netlist, and equivalence pairs registers
-across copies of one gate. The target is at most 200 hold cells on the
-merge stages' registers (class ``m`` of ``make hold-buffers``) and at most
-1,500 in each revision.
+The fix is made at the clock tree, by the gate copies of Clocking, Slice
+branches, which release 1.3 introduced. In release 1.3, once the tree was
+built, the clock script moved the copies of each group's slice to the leaf
+net that most of them shared, gave that leaf a ``BUFx16f`` and removed the
+tree buffers that then drove nothing, so that the clock paths of a bit's
+launch and capture registers parted only at their gates. Release 1.5 gives
+each slice a branch of its own before the tree is built (review findings
+I21 and P20).
 
 Hold repair order
 ~~~~~~~~~~~~~~~~~
