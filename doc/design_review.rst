@@ -874,10 +874,13 @@ Two findings came back.
      - At the next re-layout, the copies get a leaf level of their own,
        placed and sized for their sinks, with insertion and port skew back
        near 1.2's. A metal-only ECO keeps the tree.
-     - Open. Release 1.4 is a metal-only ECO, and sign-off's ``frozen``
-       check holds both ECO layouts' clock trees to 1.3's, so insertion
-       and port skew stay as in 1.3. It is listed open in the README and
-       the release notes of 1.4.
+     - Closed by the tree of release 1.5 (the specification's Clocking,
+       Slice branches): each slice's copies hang on a branch of their own
+       that the tree builder balances, in place of the leaf level of the
+       first fix (see P20). The own check ``clock`` holds every ``clk``
+       sink to 320 ps at SS, and goal ``port_skew_ns`` holds port skew to
+       15 ps (P21), in both revisions. Runs C4 (the 1.3 slice nets) and C5
+       (the trials), and the 1.5 sign-off runs S16 and B10.
    * - I22
      - The timing ECO stage's change lists (empty) were written from the
        layouts before the last clock change. A list applied to a layout
@@ -1073,3 +1076,119 @@ stands here with its fix and what covers it in release 1.4.1.
        refused off M2 to M4 (run E4); the stage's check for opens, dead
        ends and shorts stopped it on a planted short of two
        tie nets (run E3, ``tests/faults/p19_stage_short.patch``).
+
+Review of release 1.4.1
+-----------------------
+
+Release 1.4.1 was read again from the repository at commit ``67c1f6c``,
+without a run; ``signoff lock`` passed there. Its release run R11 had
+signed off both ECO layouts with the release bars, each ending SIGNOFF FAIL
+on the two strap faults listed as ``tool:`` rows, and the held-layer runs
+had caught both straps in both revisions. The review closes I23 to I25 and
+P16 to P19, and gave four findings on the release (I26 to I29). The review
+of the plan for release 1.5 gave three (P20 to P22). Each stands here with
+its fix and what covers it in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I26
+     - The two ``tool:`` rows hold. ``frozen`` compares wiring by net and
+       ``except`` names nets, so a net that gains or loses a ``VIA12`` on a
+       cell pin is excepted whole, and an M5 or M8 strap on it passes the
+       main configuration. Any connection onto a spare's M1 pin lands or
+       moves such a via, so no change of the design removes this.
+     - low
+     - Kept as listed in 1.4.1, with the held-layer configuration and the
+       own mask check standing in. A later metal-only fix plans its
+       held-layer run from the start.
+     - Closed in 1.5. The flag is in the RTL, so the ``credit_err`` ECO
+       build, its configurations, its faults and both ``tool:`` rows left
+       the flow, and 1.4.1's verdict stands in run R11. The next metal-only
+       fix plans its held-layer run from the start.
+   * - I27
+     - The README had grown to 186 lines, with a status of five paragraphs
+       of release history, so the state of the latest release and its open
+       items lay behind the history of 1.1 to 1.4.
+     - low
+     - The README gives what the design is, the picture, what is closed and
+       open with the commit that its figures come from, and the table of
+       targets. The history stays in the release notes.
+     - The README of release 1.5.
+   * - I28
+     - After the ECO the farthest logic cell lay 35.59 um (base) and
+       35.05 um (Revision B) from a free spare of its kind, against the
+       25 um rule, and the figure was reported, not held.
+     - low
+     - The re-layout frees every spare again.
+     - The own check ``spares`` holds the 25 um reach, with every spare
+       free, on both 1.5 layouts (runs S16 and B10).
+   * - I29
+     - Two paths of the spare-cell stage never ran on a release net: the
+       spare ``BUFx2`` for a new net over 100 um, where the stage stops
+       instead, and the trim of a pin on a net with wire above M4, which
+       only the P13 fault build reaches.
+     - low
+     - Listed in the release notes. The next metal-only fix that needs
+       either path tries it first.
+     - Open, and listed. The spare-cell stage stays in the flow library,
+       with its checks, for the next metal-only fix, and
+       ``tests/test_wires_tcl.py`` holds its wire arithmetic on hand-made
+       wires. Neither path has run on a release net.
+   * - P20
+     - The plan gave each gate copy a leaf level of its own, grouped by
+       place. In 1.3 the copies of a slice share one leaf net over every
+       stage from the skid buffer to WB, and that sharing keeps the merge
+       stages at 11 and 1 hold cells (run C3's worst ``rd_payload`` to
+       ``mg_payload`` bit keeps +13.0 ps, 22.2 ps of it CRPR credit).
+       Copies grouped by 12 um tile took about 360 merge-stage hold cells
+       in C3, and a buffer under each of 207 copies would add about 20 ps
+       at SS to the late net.
+     - high
+     - Every copy of one slice stays on one clock net, or on sub-nets that
+       each carry every stage of its bits, driven early as a balanced
+       branch. A split between two stages is allowed only where the pair's
+       least hold at FF without the shared path exceeds 8.4 + 10 =
+       18.4 ps. An own
+       check holds the rule and is seen to fail on one moved copy.
+     - Each slice hangs on a branch of its own built before the tree, with
+       no split (the specification's Clocking, Slice branches). The own
+       check ``slices`` runs on every layout, and the planted fault
+       ``c5_merge_copy_moved`` (one merge copy moved onto another slice's
+       net after the tree) must fail it. Run C4 traced the 1.3 slice nets;
+       run C5 holds the trials, the merge-arrival trace
+       (``scripts/merge_arrivals.tcl``) at FF and SS beside C3's, and
+       ``make hold-buffers`` by class.
+   * - P21
+     - The port-skew target was set at SS, while sign-off reports port skew
+       at every corner and mode and the worst is not always at SS (S11:
+       14.8 ps at ``func/SS`` against 22.4 ps reported; S9: worst at
+       ``func/FF``). A layout could meet 15 ps at SS and show 22 ps in the
+       release notes.
+     - medium
+     - The target is the worst item of every corner and mode that sign-off
+       reports, and the release notes name it.
+     - Goal ``port_skew_ns`` (at most 15 ps) in both revisions, over the
+       items of sign-off's ``clocks`` check (runs S16 and B10). The 1.5
+       release notes name the worst item.
+   * - P22
+     - The skid buffer's ``upd_*`` capture registers are in the pipeline's
+       copy group, so the new branch moves their clock. One delay cell per
+       input serves only within −1.3 to +1.7 ps (base) and −2.5 to +2.0 ps
+       (Revision B) of the mean at FF. At +5 ps each input lacks 5.6 ps
+       more (539 inputs, about 1,489 hold cells in the base against
+       1,500), and at −3 ps the launched skid to IS paths lose hold. Port
+       skew of 15 ps does not bound this.
+     - medium
+     - The capture registers' arrival is held to the window at FF, apart
+       from port skew, with the input class of hold cells beside 1.3's.
+     - ``scripts/capture_paths.tcl`` on both 1.5 layouts (the arrival
+       against the mean at FF and the hold on both sides), and class ``d``
+       of ``make hold-buffers`` beside 1.3's in the release notes (runs
+       S16 and B10).
