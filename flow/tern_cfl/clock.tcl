@@ -2,6 +2,7 @@
 set trunk_cell BUFx16f_ASAP7_75t_L
 set slice_small_cell BUFx12f_ASAP7_75t_L
 set slice_large_cell BUFx16f_ASAP7_75t_L
+set narrow_gate_cell ICGx2_ASAP7_75t_L
 set row_cells {south BUFx16f_ASAP7_75t_L north BUFx24_ASAP7_75t_L}
 set macro_cell BUFx12f_ASAP7_75t_L
 set leaf_cell BUFx16f_ASAP7_75t_L
@@ -14,9 +15,16 @@ set gate_clock_pin_ff 2.1
 set slice_wire_ff_per_um 0.14
 set slice_small_load_ff 25
 
-# A narrow gate's registers that end this much after the tree's mean in the
-# placement estimate, which the routed tree exceeds, take a tap one buffer up.
-set narrow_gate_late_ps 8
+# copies of the skid buffer's capture gates
+set capture_gate_pattern {u_input.g_entry*}
+
+# narrow gates whose registers end this much after the tree's mean
+set narrow_gate_late_ps 5
+
+# port registers on plain leaves this far from the tree's mean look for a
+# leaf within reach
+set port_register_offset_ps 4
+set port_register_reach_um 30
 
 # landmarks
 # The band lies between the macro rows. The trunk reaches it at its bottom
@@ -133,6 +141,7 @@ dict for {inst buses} $gate_buses {
 # The buffer takes the larger cell where the copies' pins and the wire
 # between them, estimated from their span, pass the smaller cell's load.
 set slice_nets {}
+set slice_buffers {}
 dict for {slice gates} $slice_gates {
   lassign $slice group number
   set xs [lmap gate $gates {microns [lindex [$gate getLocation] 0]}]
@@ -143,7 +152,7 @@ dict for {slice gates} $slice_gates {
   set y_high [tcl::mathfunc::max {*}$ys]
   set load [expr {[llength $gates] * $gate_clock_pin_ff + ($x_high - $x_low + $y_high - $y_low) * $slice_wire_ff_per_um}]
   set master [expr {$load > $slice_small_load_ff ? $slice_large_cell : $slice_small_cell}]
-  set buffer [clock_buffer clk_slice_${group}_$number $master [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+  set buffer [clock_buffer clkbuf_slice_${group}_$number $master [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
   [$buffer findITerm A] connect $register_net
   set net [drive $buffer clk_slice_${group}_$number]
   foreach gate $gates {
@@ -152,11 +161,13 @@ dict for {slice gates} $slice_gates {
     $pin connect $net
   }
   lappend slice_nets [$net getName]
+  lappend slice_buffers [$buffer getName]
   dict incr slice_cells $master
 }
-set_dont_touch [get_cells $slice_nets]
-set_dont_touch [get_nets $slice_nets]
 puts "clock: [dict size $slice_gates] slices of gate copies on a branch each, [join [lmap {cell count} $slice_cells {expr {"$count $cell"}}] {, }]"
+
+set_dont_touch [get_cells $slice_buffers]
+set_dont_touch [get_nets $slice_nets]
 
 # register trees
 # The slot macros are left off while the tree is built, so that it balances
@@ -172,7 +183,7 @@ foreach inst $rams {
   [$inst findITerm clk] disconnect
 }
 clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells 0] -apply_ndr none -max_skew 10
-unset_dont_touch [get_cells $slice_nets]
+unset_dont_touch [get_cells $slice_buffers]
 unset_dont_touch [get_nets $slice_nets]
 
 # macro branch
@@ -222,12 +233,13 @@ set_dont_touch [get_cells [lmap inst $macro_cells {$inst getName}]]
 
 # narrow gates
 # A gate whose buses are too narrow to slice stays on the leaf that the tree
-# builder gave it. Where its few registers end well after the tree's mean,
-# as the index registers at the ports did, the gate moves to the net above
-# its leaf, which is one buffer earlier.
-set narrow_gates [lmap gate [dict keys $gate_group] {
-  expr {[lsearch -exact [concat {*}[dict values $slice_gates]] $gate] < 0 ? $gate : [continue]}
-}]
+# builder gave it, and drives its ten or so registers through one buffer.
+# Those registers ended 10 to 25 ps after the tree's mean, and a tap one
+# buffer up put them 20 to 35 ps early. Where the placement estimate has them
+# late, the gate drives its registers itself instead, as the next larger
+# gate, which takes about half a buffer's delay off.
+set sliced [concat {*}[dict values $slice_gates]]
+set narrow_gates [lmap gate [lsort [dict keys $gate_group]] {expr {$gate in $sliced ? [continue] : $gate}}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_arrivals {}
@@ -235,7 +247,8 @@ foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filte
   dict set register_arrivals [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
 }
 set tree_mean [expr {[tcl::mathop::+ {*}[dict values $register_arrivals]] / [dict size $register_arrivals]}]
-set retapped {}
+set narrow_master [[ord::get_db] findMaster $narrow_gate_cell]
+set flattened 0
 foreach gate $narrow_gates {
   set arrivals {}
   foreach name [gate_registers $gate] {
@@ -246,14 +259,89 @@ foreach gate $narrow_gates {
   }
   if {![llength $arrivals]} continue
   set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $tree_mean}]
-  puts [format "clock: narrow gate %s, %d registers, %+.1f ps from the mean" [$gate getName] [llength $arrivals] $late]
-  if {$late < $narrow_gate_late_ps} continue
-  set pin [$gate findITerm CLK]
-  set leaf [[net_driver [$pin getNet]] getInst]
-  set above [[$leaf findITerm A] getNet]
-  $pin disconnect
-  $pin connect $above
-  lappend retapped "[$gate getName] [format %+.1f $late] ps"
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+  set flat [expr {$late > $narrow_gate_late_ps && $buffer ne "" && [$buffer findITerm Y] ne "NULL"}]
+  puts [format "clock: narrow gate %s, %d registers %+.1f ps from the mean%s" [$gate getName] [llength $arrivals] $late \
+    [expr {$flat ? ", drives them itself" : ""}]]
+  if {!$flat} continue
+  set below [[$buffer findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  $gate swapMaster $narrow_master
+  incr flattened
 }
-puts "clock: [llength $narrow_gates] gates of narrow buses, [llength $retapped] moved one buffer up:\
-  [join $retapped {, }]"
+puts "clock: [llength $narrow_gates] gates of narrow buses, $flattened drive their registers themselves"
+
+# port registers on the tree's leaves
+# The port budgets count from the tree's mean, and the registers at the
+# ports that hang on plain leaves, such as the last flop of each scan chain,
+# take whatever arrival their leaf has. One that ends far from the mean
+# moves to the leaf nearby whose arrival is nearest the mean.
+estimate_parasitics -placement
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  lappend port_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock"]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![get_property $start is_port]} {
+    lappend port_pins {*}[get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clk_core [$net getName]]} {
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] -> x y
+    dict set leaves $net [list [microns $x] [microns $y] [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
+  }
+}
+set rehung {}
+foreach pin [lsort -unique $port_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![dict exists $leaves $net] || [[$iterm getInst] findITerm QN] eq "NULL"} continue
+  set offset [expr {[get_property $pin arrival_max_rise] - $tree_mean}]
+  if {abs($offset) < $port_register_offset_ps} continue
+  lassign [dict get $leaves $net] -> -> own
+  lassign [$iterm getAvgXY] -> x y
+  set best $net
+  set best_offset $offset
+  dict for {leaf place} $leaves {
+    lassign $place leaf_x leaf_y arrival
+    if {abs([microns $x] - $leaf_x) + abs([microns $y] - $leaf_y) > $port_register_reach_um} continue
+    set moved [expr {$offset + $arrival - $own}]
+    if {abs($moved) < abs($best_offset)} {
+      set best $leaf
+      set best_offset $moved
+    }
+  }
+  if {$best eq $net} continue
+  $iterm disconnect
+  $iterm connect $best
+  lappend rehung [format "%s %+.1f to %+.1f ps" [[$iterm getInst] getName] $offset $best_offset]
+}
+puts "clock: [llength $rehung] port registers on plain leaves moved nearer the mean: [join $rehung {, }]"
+
+# skid buffer's capture copies
+# The upd_* capture registers must arrive within about 1.5 ps of the tree's
+# mean at FF, and on the slice branches their copies' registers ended 1.6 to
+# 2.8 ps after it in three trials. Their copies take the larger gate, which
+# brings them about 2 ps earlier.
+set capture_copies 0
+foreach gate [concat {*}[dict values $slice_gates]] {
+  if {[string match $capture_gate_pattern [$gate getName]]} {
+    $gate swapMaster $narrow_master
+    incr capture_copies
+  }
+}
+puts "clock: $capture_copies capture copies made [$narrow_master getName]"
