@@ -669,11 +669,28 @@ after the tree was built instead, and the tree behind a moved copy no longer
 matched its new arrival, so single copies ended up to 40 ps late (run C4).
 
 Gates of narrow buses, such as the index buses of 10 registers, stay on the
-leaves that the tree builder gives them. After the tree is built, the clock
-script estimates their registers' arrival on placement parasitics, and a
-gate whose registers end on average 8 ps or more after the mean of all
-``clk`` registers moves to the net above its leaf, one buffer earlier. The
-script prints each such gate's offset and the gates that moved.
+leaves that the tree builder gives them, and drive their registers through
+one buffer. After the tree is built, the clock script estimates the
+arrival of every ``clk`` register on placement parasitics. A narrow gate
+whose registers end on average 5 ps or more after the mean of all ``clk``
+registers drives them itself, as an ``ICGx2``, and the buffer is removed.
+That takes about half a buffer's delay off, where a tap one buffer up took
+a whole buffer's and left them early (run C5).
+
+Three further steps keep the registers at the ports near the mean, from
+which the port budgets count:
+
+* A port register that hangs on a plain leaf of the tree, such as the last
+  flop of a scan chain, and ends 4 ps or more from the mean moves to the
+  leaf within 30 um whose arrival is nearest the mean.
+* Every copy of the skid entries' gates becomes an ``ICGx2``, which brings
+  the ``upd_*`` capture registers about 2 ps earlier at FF, into the window
+  that Hold repair derives.
+* A copy of the record register's gate whose registers end 8 ps or more
+  after the mean becomes an ``ICGx2`` as well.
+
+The clock script prints each gate that it changes, with its estimated
+offset.
 
 Every copy of one slice must stay on one clock net, or on sub-nets that each
 carry every stage of its bits, so that every bit's launch and capture clocks

@@ -15,8 +15,11 @@ set gate_clock_pin_ff 2.1
 set slice_wire_ff_per_um 0.14
 set slice_small_load_ff 25
 
-# copies of the skid buffer's capture gates
+# copies of the skid buffer's capture gates, and record register copies
+# whose registers end this much after the tree's mean
 set capture_gate_pattern {u_input.g_entry*}
+set record_gate_pattern {u_emit.u_rec_gate*}
+set record_copy_late_ps 8
 
 # narrow gates whose registers end this much after the tree's mean
 set narrow_gate_late_ps 5
@@ -332,16 +335,29 @@ foreach pin [lsort -unique $port_pins] {
 }
 puts "clock: [llength $rehung] port registers on plain leaves moved nearer the mean: [join $rehung {, }]"
 
-# skid buffer's capture copies
+# copies at the ports
 # The upd_* capture registers must arrive within about 1.5 ps of the tree's
 # mean at FF, and on the slice branches their copies' registers ended 1.6 to
-# 2.8 ps after it in three trials. Their copies take the larger gate, which
-# brings them about 2 ps earlier.
-set capture_copies 0
+# 2.8 ps after it in three trials, so every capture copy takes the larger
+# gate, which brings them about 2 ps earlier. A record register copy takes
+# it where the placement estimate has its registers late, since those ended
+# up to 15 ps after the mean at SS. Upsizing every record copy put an early
+# one 17 ps before the mean.
+set port_copies {}
 foreach gate [concat {*}[dict values $slice_gates]] {
   if {[string match $capture_gate_pattern [$gate getName]]} {
-    $gate swapMaster $narrow_master
-    incr capture_copies
+    lappend port_copies [$gate getName]
+    continue
+  }
+  if {![string match $record_gate_pattern [$gate getName]]} continue
+  set arrivals [lmap name [gate_registers $gate] {dict get $register_arrivals [$block findInst $name]}]
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $tree_mean}]
+  if {$late >= $record_copy_late_ps} {
+    lappend port_copies [format "%s %+.1f ps" [$gate getName] $late]
   }
 }
-puts "clock: $capture_copies capture copies made [$narrow_master getName]"
+foreach entry $port_copies {
+  [$block findInst [lindex $entry 0]] swapMaster $narrow_master
+}
+puts "clock: [llength $port_copies] copies at the ports made [$narrow_master getName]:\
+  [join [lmap entry $port_copies {expr {[llength $entry] > 1 ? $entry : [continue]}}] {, }] and the capture copies"
