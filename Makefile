@@ -338,8 +338,9 @@ check-clock:
 	  python3 scripts/check_clock.py $(CLOCK_REPORT))
 
 # The gate copies of each bit slice share one clock net, so that
-# consecutive stages part only below it.
-GATE_COPIES = $(BUILD_DIR)/reports/place.gate_copies.tsv
+# consecutive stages part only below it. A later revision keeps the base
+# revision's copies.
+GATE_COPIES = $(if $(START_NETLIST),$(BASE_DIR),$(BUILD_DIR))/reports/place.gate_copies.tsv
 
 check-slices:
 	$(call own_check,slices,$(OWN_DEF),\
