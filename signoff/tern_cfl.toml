@@ -43,7 +43,9 @@ needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/te
          "build/tern_cfl/3_place.def"]
 
 # P20, one merge copy moved to another slice's net after the tree is built
-# The clock tree is built again and the slice check run on it.
+# The clock tree is built again and the slice check run on it. Without the
+# fault the check reads the clock tree stage's DEF of the build, so that
+# file is among the needs (run S16 found it left out of the copy).
 [[fault]]
 name = "c5_merge_copy_moved"
 patch = "tests/faults/c5_merge_copy_moved.patch"
@@ -51,7 +53,7 @@ build = "env -u REVISION -u BUILD_DIR -u START_NETLIST make cts THREADS=2"
 command = "env -u REVISION -u BUILD_DIR -u START_NETLIST make check-slices OWN_STAGE=4_cts || { grep -m 1 '^FAIL' build/tern_cfl/own_checks/slices.log; exit 1; }"
 says = "copies on 2 nets"
 needs = ["build/tern_cfl/1_synth.v", "build/tern_cfl/2_floorplan.odb", "build/tern_cfl/3_place.odb",
-         "build/tern_cfl/3_place.def", "build/tern_cfl/reports/place.gate_copies.tsv"]
+         "build/tern_cfl/3_place.def", "build/tern_cfl/4_cts.def", "build/tern_cfl/reports/place.gate_copies.tsv"]
 
 # P12, hold repairs aimed at sign-off's 0 ps with the smallest delay cell
 # The layout is rebuilt from the clock tree, timed by the sign-off command at
