@@ -880,7 +880,7 @@ Two findings came back.
        first fix (see P20). The own check ``clock`` holds every ``clk``
        sink to 320 ps at SS, and goal ``port_skew_ns`` holds port skew to
        15 ps (P21), in both revisions. Runs C4 (the 1.3 slice nets) and C5
-       (the trials), and the 1.5 sign-off runs S16 and B10.
+       (the trials), and the 1.5 sign-off runs S16 and B11.
    * - I22
      - The timing ECO stage's change lists (empty) were written from the
        layouts before the last clock change. A list applied to a layout
@@ -1128,7 +1128,7 @@ its fix and what covers it in release 1.5.
      - low
      - The re-layout frees every spare again.
      - The own check ``spares`` holds the 25 um reach, with every spare
-       free, on both 1.5 layouts (runs S16 and B10).
+       free, on both 1.5 layouts (runs S16 and B11).
    * - I29
      - Two paths of the spare-cell stage never ran on a release net: the
        spare ``BUFx2`` for a new net over 100 um, where the stage stops
@@ -1175,7 +1175,7 @@ its fix and what covers it in release 1.5.
      - The target is the worst item of every corner and mode that sign-off
        reports, and the release notes name it.
      - Goal ``port_skew_ns`` (at most 15 ps) in both revisions, over the
-       items of sign-off's ``clocks`` check (runs S16 and B10). The 1.5
+       items of sign-off's ``clocks`` check (runs S16 and B11). The 1.5
        release notes name the worst item.
    * - P22
      - The skid buffer's ``upd_*`` capture registers are in the pipeline's
@@ -1191,4 +1191,4 @@ its fix and what covers it in release 1.5.
      - ``scripts/capture_paths.tcl`` on both 1.5 layouts (the arrival
        against the mean at FF and the hold on both sides), and class ``d``
        of ``make hold-buffers`` beside 1.3's in the release notes (runs
-       S16 and B10).
+       S16 and B11).

@@ -23,7 +23,10 @@ E3 holds the trials of the spare-cell ECO stage of release 1.4.1 on six
 masks and E4 its trim of a pin that leaves a net with wire above M4, R10
 the rebuild of release 1.4 at its commit, S14, S15 and B9 the sign-off of
 the 1.4.1 layouts, and R11 the release 1.4.1 run. V1 holds the bench,
-coverage, mutants and planted RTL faults of the 1.5 RTL.
+coverage, mutants and planted RTL faults of the 1.5 RTL, C4 the trace of
+the slice nets of the 1.3 tree and C5 the trials of the 1.5 tree, R12 and
+R13 the rebuilds of releases 1.4.1 and 1.4 at their commits, S16, B10 and
+B11 the sign-off of the 1.5 layouts, and R14 the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
@@ -613,3 +616,66 @@ coverage, mutants and planted RTL faults of the 1.5 RTL.
      - not applicable
      - not applicable
      - v1_rtl_1_5.rst
+   * - C4
+     - trace of the slice nets of the 1.3 tree, both revisions, SS and FF
+     - as S12 and B7
+     - 0
+     - as S12 and B7
+     - 0
+     - 0
+     - as S12 and B7
+     - c4_slice_net_trace.rst
+   * - C5
+     - 1.5 slice branches, trials x1 to x10 to the final stage, both revisions
+     - +31.1 to +101.3 (final stage)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - c5_slice_branches.rst
+   * - R12
+     - release 1.4.1 rebuilt at its commit, 10 of 10 files equal to its sums
+     - as S15 and B9
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S12 and B7
+     - r12_rebuild_1_4_1.rst
+   * - B10
+     - 1.5 Revision B, whole sign-off, FAIL on fault I4, whose hold item the layout already met
+     - +58.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,295 (cells)
+     - s16_b11_signoff_1_5.rst
+   * - R13
+     - release 1.4 rebuilt at its commit on a new machine, 10 of 10 files equal to its sums
+     - as S13 and B8
+     - 0
+     - +8.0, +7.8
+     - 0
+     - 0
+     - as S12 and B7
+     - r13_rebuild_1_4.rst
+   * - S16
+     - 1.5 base, whole sign-off, FAIL on two faults' set-up (C5's needs, P12's margin)
+     - +75.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,306 (cells)
+     - s16_b11_signoff_1_5.rst
+   * - B11
+     - 1.5 Revision B, whole sign-off, PASS (31 checks), own checks all pass
+     - +58.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,295 (cells)
+     - s16_b11_signoff_1_5.rst

@@ -1,5 +1,5 @@
 C5: slice branches and the 1.5 tree (review findings I21, P20 to P22)
-====================================================================
+=====================================================================
 
 Run C4 found the late sinks of the 1.3 tree behind single gate copies that
 the clock script had moved onto shared leaves after the tree was built. In
@@ -117,4 +117,4 @@ all                      950         875         726         753
 
 Not done: sign-off's own port skew of x8 was not read in these trials; the
 layouts signed off are the make builds of the kept script (runs S16 and
-B10), which equal x8 in setup, hold and clock reports.
+B11).
