@@ -52,7 +52,10 @@ Clocks and timing
 which exchange single-cycle paths with this block. The block's own insertion
 delay from the ``clk`` pin to every sink, flops and macros alike, is at most
 350 ps at SS, and the chip's tree must give the neighbours a matching
-arrival. The port budgets count from the mean clock arrival at the port
+arrival. In release 1.5 the latest sink is at 315.5 ps (base) and 297.3 ps
+(Revision B), under the release's own target of 320 ps, and the mean
+``clk`` arrival at the registers at SS is 274.8 ps and 260.3 ps, with port
+skew of 13.1 and 13.6 ps (sign-off runs S16 and B11). The port budgets count from the mean clock arrival at the port
 registers, as the specification's limits state:
 
 ==================  =================  ======================
