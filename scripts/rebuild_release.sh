@@ -1,7 +1,7 @@
 #!/bin/sh
 set -eu
 
-usage="usage: scripts/rebuild_release.sh [--check] 1.1|1.2|1.3|1.4|1.4.1"
+usage="usage: scripts/rebuild_release.sh [--check] 1.1|1.2|1.3|1.4|1.4.1|1.5"
 check_only=0
 if [ "${1:-}" = --check ]; then
     check_only=1
@@ -18,6 +18,7 @@ case $release in
     1.3) commit=48cb186 ;;
     1.4) commit=3fdf1c3 ;;
     1.4.1) commit=4885f15 ;;
+    1.5) commit=869125b ;;
     *) echo "rebuild_release.sh: no release $release" >&2; exit 2 ;;
 esac
 

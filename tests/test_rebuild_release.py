@@ -13,6 +13,7 @@ RELEASES = {
     "1.3": ("48cb186", 10),
     "1.4": ("3fdf1c3", 10),
     "1.4.1": ("4885f15", 10),
+    "1.5": ("869125b", 10),
 }
 
 
@@ -32,7 +33,7 @@ def test_known_release_names_its_commit_and_sums(release):
     assert result.stdout.strip() == f"rebuild_release.sh: release {release}, commit {commit}, {count} sums in {sums}"
 
 
-@pytest.mark.parametrize("args", [["--check", "1.5"], ["1.5"], ["--check", "1.4.2"], ["--check", "1_3"]])
+@pytest.mark.parametrize("args", [["--check", "1.6"], ["1.6"], ["--check", "1.4.2"], ["--check", "1_3"]])
 def test_unknown_release_is_refused(args):
     result = run(*args)
     assert result.returncode == 2
