@@ -1161,7 +1161,7 @@ its fix and what covers it in release 1.5.
        no split (the specification's Clocking, Slice branches). The own
        check ``slices`` runs on every layout, and the planted fault
        ``c5_merge_copy_moved`` (one merge copy moved onto another slice's
-       net after the tree) must fail it. Run C4 traced the 1.3 slice nets;
+       net after the tree) fails it (release run R14). Run C4 traced the 1.3 slice nets;
        run C5 holds the trials, the merge-arrival trace
        (``scripts/merge_arrivals.tcl``) at FF and SS beside C3's, and
        ``make hold-buffers`` by class.

@@ -679,3 +679,12 @@ B11 the sign-off of the 1.5 layouts, and R14 the release 1.5 run.
      - 0
      - 5,295 (cells)
      - s16_b11_signoff_1_5.rst
+   * - R14
+     - release 1.5 run from a clean clone, SIGNOFF PASS with the release bars in both revisions
+     - +75.6, +58.0
+     - 0
+     - +7.7, +8.1
+     - 0
+     - 0
+     - 5,306 and 5,295 (cells)
+     - r14_release_1_5.rst

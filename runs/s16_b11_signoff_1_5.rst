@@ -164,7 +164,10 @@ Figures
      - 753: a 9, b 140, s 10, c 28, d 552, m 0, e 14
 
 The hold cells were counted by ``make hold-buffers`` on each layout after
-the runs. ``runs/signoff.csv`` was written by S16 and B11 (``--record``);
+the runs, and ``scripts/capture_paths.tcl`` at FF on the same layouts put
+the skid buffer's capture registers +0.81 ps (base) and −0.41 ps
+(Revision B) from the mean of all registers, inside −1.3 to +1.7 ps and
+−2.5 to +2.0 ps (1,045 input paths and 1,570 launched paths each). ``runs/signoff.csv`` was written by S16 and B11 (``--record``);
 B10's rows stood in it until B11, and the rows of the removed
 ``credit_err`` configurations were dropped from it. The layout pictures are ``doc/layout.png`` (base)
 and ``runs/b11_revb_1_5.png``.
