@@ -26,7 +26,8 @@ the 1.4.1 layouts, and R11 the release 1.4.1 run. V1 holds the bench,
 coverage, mutants and planted RTL faults of the 1.5 RTL, C4 the trace of
 the slice nets of the 1.3 tree and C5 the trials of the 1.5 tree, R12 and
 R13 the rebuilds of releases 1.4.1 and 1.4 at their commits, S16, B10 and
-B11 the sign-off of the 1.5 layouts, and R14 the release 1.5 run.
+B11 the sign-off of the 1.5 layouts, R14 the release 1.5 run, and R15
+its rebuild at its commit.
 
 .. list-table::
    :header-rows: 1
@@ -688,3 +689,12 @@ B11 the sign-off of the 1.5 layouts, and R14 the release 1.5 run.
      - 0
      - 5,306 and 5,295 (cells)
      - r14_release_1_5.rst
+   * - R15
+     - release 1.5 rebuilt at its commit by the script, 10 of 10 files equal to its sums
+     - as R14
+     - 0
+     - as R14
+     - 0
+     - 0
+     - as R14
+     - r15_rebuild_1_5.rst
