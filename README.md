@@ -156,7 +156,7 @@ which also gives their versions and which tool runs each step.
 
 `make ci` printed `ci: 7 passed, 0 failed` from a clean clone with an
 empty HOME (`.ci/run`) on commit `869125b`, in 7 minutes beside the release
-run, and again on `388b6a3` in 10 minutes beside the rebuild of release 1.5
+run, and again on `388b6a3` in 7 minutes beside the rebuild of release 1.5
 (run R15, 10 of 10 files equal to R14's sums). A layout takes 3 to 5 minutes from the RTL to the ECO stage at
 8 threads, and a whole sign-off 30 to 65 minutes, most of it in the planted
 faults (runs S16 and B11).
