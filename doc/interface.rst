@@ -150,6 +150,9 @@ The register port is a four-phase handshake sampled on the rising edge of
 4. The block lowers ``reg_ack``. The host raises the next request only after
    it has seen ``reg_ack`` low.
 
+``clk_reg`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are
+low.
+
 ``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``reg_req`` is sampled
 high, and falls at most 8 cycles after ``reg_req`` is sampled low, unless the
 ``clk`` domain is in reset or sweeping. ``reg_rdata`` changes only at the edge
@@ -173,9 +176,11 @@ acknowledge of the abandoned access.
 
 A write takes effect at the access edge. A read returns every register as it
 stands after the edge before the access edge, so ``LIST_DEPTH``,
-``CREDIT_ERR`` and the counters include the events of every earlier edge and
-none of the access edge or later. That value reaches ``reg_rdata`` at the
-``clk_reg`` edge that raises ``reg_ack``.
+``CREDIT_ERR`` and the counters include the events counted on every earlier
+edge and none counted on the access edge or later. An update transferred on
+the edge before the access edge is therefore not yet in ``UPD_ACCEPTED`` or
+``INDEX_ERRORS``. That value reaches ``reg_rdata`` at the ``clk_reg`` edge
+that raises ``reg_ack``.
 
 Addresses are byte addresses with ``reg_addr[1:0]`` ignored. An address not in
 the table reads 0 and ignores writes, and both are acknowledged. Unused bits
@@ -268,11 +273,12 @@ address   register            bits    field             access   reset
 Counters
    Each counter adds one on each edge at which its event occurs, wraps
    modulo 2^32, and can be written with any value. ``UPD_ACCEPTED`` counts
-   updates transferred at the port, index errors included. ``UPD_CONFLATED``
-   counts updates whose slot write finds the slot already dirty, so nothing
-   is pushed. ``REC_SENT`` counts cycles with ``rec_valid`` high.
-   ``CREDIT_ERRORS`` counts ``crd_return`` pulses that find ``OUTSTANDING``
-   = 0. ``INDEX_ERRORS`` counts accepted updates with an index at or above
+   updates transferred at the port, index errors included.
+   ``UPD_ACCEPTED`` and ``INDEX_ERRORS`` count an update on the edge after
+   its transfer. ``UPD_CONFLATED`` counts updates whose slot write finds the
+   slot already dirty, so nothing is pushed. ``REC_SENT`` counts cycles
+   with ``rec_valid`` high. ``CREDIT_ERRORS`` counts ``crd_return`` pulses
+   that find ``OUTSTANDING`` = 0. ``INDEX_ERRORS`` counts accepted updates with an index at or above
    ``SLOTS``.
 
 When no counter has been written since the last ``clk`` reset and every
@@ -300,8 +306,11 @@ at least four cycles of its clock, and both clocks must run during reset. With
 follows its pin.
 
 When the ``clk`` reset ends, the initialization sweep writes zero to every
-row of every bank in 256 cycles. ``upd_ready`` rises at most 270 ``clk``
-cycles after ``rst_n`` is sampled high, if ``UPD_EN`` = 1.
+row of every bank in 256 cycles. The sweep writes on edges ``F`` + 2 to
+``F`` + 257 and sets ``INIT_DONE`` on ``F`` + 257. ``upd_ready`` is first
+loaded high at ``F`` + 258, and ``crd_return`` counts from that edge.
+``upd_ready`` rises at most 270 ``clk`` cycles after ``rst_n`` is sampled
+high, if ``UPD_EN`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -318,21 +327,24 @@ cycles after ``rst_n`` is sampled high, if ``UPD_EN`` = 1.
    * - ``rst_n``, register port
      - The ``clk`` side of the handshake is reset only by ``rst_reg_n``. A
        new access waits unacknowledged until the sweep ends and is then
-       performed on the reset state. An access performed before the reset
-       took effect completes normally, its read data is the value before the
-       reset, and its write is undone by the reset.
+       performed on the reset state. An access performed at or before the
+       edge at which the reset takes effect (``E`` + 2) completes normally,
+       its read data is the value before the reset, and its write is undone
+       by the reset.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` falls and the access is forgotten. ``reg_rdata`` is
        cleared. No register or counter changes. A write cut off by the reset
-       may or may not have been performed, so the host repeats it.
+       may or may not have been performed, so the host repeats it. A repeated
+       write of 1 to ``CREDIT_ERR`` can also clear a flag set by an error
+       after the cut-off write, and ``CREDIT_ERRORS`` counts that error.
    * - initialization sweep
      - As during ``rst_n``: no update, no record, credit returns ignored,
        register access waits.
    * - first cycle after a reset
-     - A request raised in the first ``clk_reg`` cycle after ``rst_reg_n``
-       rises is taken when the synchronizer releases the port and is
-       acknowledged normally. After ``rst_n``, updates and accesses start
-       when the sweep ends.
+     - A request that edge ``F`` or ``F`` + 1 samples after ``rst_reg_n``
+       rises passes into the ``clk`` domain at ``F`` + 2, which stands for
+       ``R`` + 1, and is acknowledged normally. After ``rst_n``, updates
+       and accesses start when the sweep ends.
 
 Where requests meet
 -------------------
