@@ -337,8 +337,11 @@ Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
 When the ``clk`` reset ends, ``cfl_issue`` writes zero to row ``r`` of all
-eight slot macros at once, for ``r`` from 0 to 255, in 256 cycles, and then
-sets ``INIT_DONE``. The next-pointer macros need no sweep, because an entry is
+eight slot macros at once, for ``r`` from 0 to 255, in 256 cycles. With
+``rst_n`` first sampled high at edge ``F``, the rows are written on edges
+``F`` + 2 to ``F`` + 257 and ``INIT_DONE`` is set on ``F`` + 257, so that
+``upd_ready`` is first loaded high and ``crd_return`` first counted at
+``F`` + 258. The next-pointer macros need no sweep, because an entry is
 written before it is read.
 
 Throughput
