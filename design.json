@@ -2,7 +2,9 @@
   "top": "tern_cfl",
   "files": [
     "rtl/cfl_sync.sv",
+    "rtl/cfl_sync_clear.sv",
     "rtl/cfl_clock_gate.sv",
+    "rtl/cfl_reset_select.sv",
     "rtl/cfl_sram_256x256.sv",
     "rtl/cfl_rf_128x64.sv",
     "rtl/cfl_slot_bank.sv",

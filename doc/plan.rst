@@ -33,6 +33,8 @@ unit                        contents
 ``cfl_rf_128x64``           wrapper of ``fakeregfile_128x64``
 ``cfl_clock_gate``          wrapper of an ``ICGx*_ASAP7_75t_L`` cell
 ``cfl_sync``                two-flop reset synchronizer of plain flops
+``cfl_sync_clear``          two-flop synchronizer with a clear on its first stage
+``cfl_reset_select``        test-mode select of a domain reset, one ``AOI22x1`` cell
 ==========================  ==========================================================
 
 ================================  ======================  =====  =================================
@@ -254,7 +256,16 @@ one ``clk`` edge and raises an acknowledge that is synchronized back, and
 and read data are held stable by the four-phase protocol and cross as
 qualified data. The ``clk``-side handshake flops (request synchronizer,
 acknowledge, read-data hold) are reset by ``rst_reg_n`` synchronized into
-``clk``, not by ``rst_n``.
+``clk`` (the port reset), not by ``rst_n``. The port reset clears the first
+stage of the request synchronizer, and the second stage follows one edge
+later, so that the first stage still drives the second alone. An access is
+performed only on an edge without the port reset::
+
+   access = request_sync & !ack & init_done & !port_rst
+
+The acknowledge is held at 0 through the port reset, so without the last
+term every edge between the start of the port reset and the arrival of the
+low request would perform the last access again.
 
 =======  ===================  ==========================================
 address  register             contents
@@ -302,7 +313,11 @@ flops in its own domain, and ``rst_reg_n`` has a second synchronizer into
 ``clk`` for the handshake flops. Every other flop resets synchronously, so
 every flop can become a scan flop. The clocks run during reset. With
 ``test_mode`` = 1 each synchronizer is bypassed and the domain reset follows
-its pin, so that ATPG controls reset.
+its pin, so that ATPG controls reset. Each select is one instantiated
+``AOI22x1`` cell in ``cfl_reset_select``, which synthesis keeps. With
+``test_mode`` = 0 that cell cuts the pin off the reset net for the timer and
+for the crossing search. A mapped select can carry a consensus term, which
+keeps a path from the pin into every load of the reset.
 
 Every clock gate ORs into its enable the synchronous reset of the flops
 behind it. Without this a gated counter or dirty flag would keep its value
@@ -326,8 +341,9 @@ shows cleared counters, while the acknowledge of a read is still crossing
 
 ``rst_reg_n`` alone
    The ``clk_reg`` side drops ``reg_ack`` and forgets the access. The ``clk``
-   side returns to idle when it sees the synchronized request low. No
-   register or counter of ``cfl_regs`` changes.
+   side performs no access while the port reset lasts and leaves it idle,
+   with the request synchronizer clear. No register or counter of
+   ``cfl_regs`` changes, and events during the reset are counted.
 
 While the ``clk`` domain is in reset or sweeping, ``upd_ready`` and
 ``rec_valid`` are low, ``crd_return`` is ignored and a register access waits

@@ -48,15 +48,17 @@ module cfl_regs (
   logic [COUNTERS-1:0] count_write;
   logic [31:0]         counter [COUNTERS];
 
-  // request from the clk_reg side
-  cfl_sync u_request_sync (
+  // request from the clk_reg side, held low during the port reset
+  cfl_sync_clear u_request_sync (
     .clk(clk),
+    .clear(port_rst),
     .d(request),
     .q(request_sync)
   );
 
-  // an access waits for the end of reset and the sweep
-  assign access = request_sync & !ack & init_done;
+  // An access waits for the end of reset and the sweep, and none is
+  // performed while the port reset holds the acknowledge low.
+  assign access = request_sync & !ack & init_done & !port_rst;
 
   always_ff @(posedge clk) begin
     if (port_rst) begin

@@ -110,9 +110,26 @@ module tern_cfl #(
     .q(rst_port_n_sync)
   );
 
-  assign rst = test_mode ? !rst_n : !rst_n_sync;
-  assign rst_reg = test_mode ? !rst_reg_n : !rst_reg_n_sync;
-  assign rst_port = test_mode ? !rst_reg_n : !rst_port_n_sync;
+  cfl_reset_select u_rst_select (
+    .test_mode(test_mode),
+    .pin_n(rst_n),
+    .sync_n(rst_n_sync),
+    .reset(rst)
+  );
+
+  cfl_reset_select u_rst_reg_select (
+    .test_mode(test_mode),
+    .pin_n(rst_reg_n),
+    .sync_n(rst_reg_n_sync),
+    .reset(rst_reg)
+  );
+
+  cfl_reset_select u_rst_port_select (
+    .test_mode(test_mode),
+    .pin_n(rst_reg_n),
+    .sync_n(rst_port_n_sync),
+    .reset(rst_port)
+  );
 
   // chains are stitched after placement
   assign scan_out = 8'd0;

@@ -1,0 +1,12 @@
+// and-or-invert cell of the kit, for simulators that take no UDP
+module AOI22x1_ASAP7_75t_L (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = !((A1 & A2) | (B1 & B2));
+
+endmodule
