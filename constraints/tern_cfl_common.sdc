@@ -20,11 +20,14 @@ source /opt/signoff/sdc.tcl
 
 # The register port crosses between the clocks in both directions. The
 # request and the acknowledge each enter a synchronizer and are bounded to
-# one clk period, so that the handshake takes a known number of cycles.
+# one clk period, so that the handshake takes a known number of cycles. The
+# request's bound starts at its flop, because the port reset also reaches
+# the synchronizer and is timed with its pin.
+set request_flop [get_cells -regexp {u_port\.request(\$.*)?}]
 set request_sync_in [get_pins u_regs.u_request_sync.capture*/D]
 set ack_sync_in [get_pins u_port.u_ack_sync.capture*/D]
-set_max_delay -ignore_clock_latency 969.7 -from [get_clocks clk_reg] -to $request_sync_in
-set_false_path -hold -from [get_clocks clk_reg] -to $request_sync_in
+set_max_delay -ignore_clock_latency 969.7 -from $request_flop -to $request_sync_in
+set_false_path -hold -from $request_flop -to $request_sync_in
 set_max_delay -ignore_clock_latency 969.7 -from [get_clocks clk] -to $ack_sync_in
 set_false_path -hold -from [get_clocks clk] -to $ack_sync_in
 
