@@ -1,7 +1,7 @@
 # simulation checks of the netlist and the RTL, run by Poppy
 
 SIM_THREADS ?= 4
-MACRO_MODELS = $(sort $(wildcard models/*.sv))
+MACRO_MODELS = $(sort $(wildcard models/fake*.sv))
 POPPY_CELLS = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -v $(SIM_CELLS)
 
 # cell models

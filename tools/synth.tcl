@@ -44,8 +44,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # removes to drive scan_out from a chain tail.
 set_tie_cells -per_port
 
-# instantiated clock gates stay
+# instantiated clock gates and reset selects stay
 set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical *_select.u_cell]
 
 set build $::env(BUILD_DIR)
 file delete -force $build/1_synth_stages
