@@ -1192,3 +1192,42 @@ its fix and what covers it in release 1.5.
        against the mean at FF and the hold on both sides), and class ``d``
        of ``make hold-buffers`` beside 1.3's in the release notes (runs
        S16 and B11).
+
+Findings after release 1.5
+--------------------------
+
+The interface's rows on ``rst_reg_n`` alone were worked through the 1.5 RTL
+edge by edge, with updates and records on every edge. The finding stands
+here with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I30
+     - A counter write is acknowledged and ``rst_reg_n`` then falls for 4
+       ``clk_reg`` cycles. From the fourth ``clk`` edge of the port reset
+       the write is performed again on 7 edges, so the counter reads the
+       written value plus only the events after the last repeat (30
+       transfers lost in one case). A ``STATUS`` clear repeated in the same
+       way wipes a ``CREDIT_ERR`` set during the reset, and a cut-off
+       write leaves a count that neither allowed outcome gives. The port
+       reset held the acknowledge at 0 while the request synchronizer,
+       which had no reset, still read 1.
+     - high
+     - No access on an edge with the port reset, and the port reset clears
+       the request synchronizer (the specification's Register port).
+       Each domain's test-mode reset select is a kept cell, so that the
+       port reset's new loads add no path from the pin with
+       ``test_mode`` = 0.
+     - The bench's ``rst_reg_n`` run: a clearing write then a credit error
+       (six sweeps), a write of ``UPD_ACCEPTED`` and of ``REC_SENT`` with
+       two exact reads, and writes cut off 1 to 9 ``clk_reg`` cycles after
+       the request. All three failed on the 1.5 RTL and pass on the
+       mended one. Both revisions laid out again and signed off (runs S17
+       and B12).
