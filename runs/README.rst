@@ -27,7 +27,8 @@ coverage, mutants and planted RTL faults of the 1.5 RTL, C4 the trace of
 the slice nets of the 1.3 tree and C5 the trials of the 1.5 tree, R12 and
 R13 the rebuilds of releases 1.4.1 and 1.4 at their commits, S16, B10 and
 B11 the sign-off of the 1.5 layouts, R14 the release 1.5 run, and R15
-its rebuild at its commit.
+its rebuild at its commit. S17, S18 and B12 are the sign-off of both
+layouts after the register-port mend.
 
 .. list-table::
    :header-rows: 1
@@ -698,3 +699,30 @@ its rebuild at its commit.
      - 0
      - as R14
      - r15_rebuild_1_5.rst
+   * - S17
+     - base after the register-port mend, whole sign-off, FAIL on one fault's set-up (I4's target out of reach)
+     - +40.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,239 (cells)
+     - s17_s18_b12_register_port.rst
+   * - B12
+     - Revision B after the register-port mend, whole sign-off, PASS (31 checks), own checks all pass
+     - +72.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,279 (cells)
+     - s17_s18_b12_register_port.rst
+   * - S18
+     - S17's layout with I4's target mended, whole sign-off, PASS (31 checks, record 20 of 20), own checks all pass
+     - +40.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,239 (cells)
+     - s17_s18_b12_register_port.rst
