@@ -7,11 +7,10 @@ These notes give what the chip needs to place, power, clock and test a copy.
 The ports and registers are described in the Tern-CFL interface, and the
 design and its derivations in the Tern-CFL specification.
 
-Release 1.5 builds both revisions again from RTL that holds the sticky flag
-``CREDIT_ERR`` (``STATUS`` bit 3, write 1 to clear). Releases 1.4 and 1.4.1
-added the flag to the 1.3 layouts as a metal-only change on spare cells,
-whose masks are listed in Tern-CFL release 1.4.1. In 1.5 synthesis builds it
-with the rest of the logic, so every spare cell is free. The outlines, pins,
+Both revisions are built from RTL that holds the sticky flag ``CREDIT_ERR``
+(``STATUS`` bit 3, write 1 to clear), which synthesis builds with the rest of
+the logic, so every spare cell is free. The register port performs no access
+while ``rst_reg_n`` holds its ``clk`` side in reset. The outlines, pins,
 ports, port budgets, power grid and macro places are those of release 1.3,
 and the register map is 1.3's with ``CREDIT_ERR`` added (the Tern-CFL
 interface, Registers).
@@ -52,11 +51,11 @@ Clocks and timing
 which exchange single-cycle paths with this block. The block's own insertion
 delay from the ``clk`` pin to every sink, flops and macros alike, is at most
 350 ps at SS, and the chip's tree must give the neighbours a matching
-arrival. In release 1.5 the latest sink is at 315.5 ps (base) and 297.3 ps
-(Revision B), under the release's own target of 320 ps, and the mean
-``clk`` arrival at the registers at SS is 274.8 ps and 260.3 ps, with port
-skew of 13.1 and 13.6 ps (sign-off runs S16 and B11). The port budgets count from the mean clock arrival at the port
-registers, as the specification's limits state:
+arrival. The latest sink is at 300.8 ps (base) and 305.9 ps (Revision B),
+under the target of 320 ps set at release 1.5, and the mean ``clk`` arrival
+at the registers at SS is 267.7 ps and 267.4 ps, with port skew of 12.2 and
+12.3 ps (sign-off runs S18 and B12). The port budgets count from the mean
+clock arrival at the port registers, as the specification's limits state:
 
 ==================  =================  ======================
 ports               external delay     clock
