@@ -9,80 +9,80 @@ record. Changed instruments wait in a first-dirtied list kept in two 128x64
 two-port macros. The block is implemented flat in ASAP7 at 1.03125 GHz
 (969.7 ps), in a base outline and in the shorter Revision B outline.
 
-![Routed base layout of release 1.5: slot macros in two rows, next-pointer macros east of centre, clock trunk from the south gap](doc/layout.png)
+![Routed base layout after release 1.5: slot macros in two rows, next-pointer macros east of centre, clock trunk from the south gap](doc/layout.png)
 
-Revision B's layout is `runs/b11_revb_1_5.png`.
+Revision B's layout is `runs/b12_revb.png`.
 
-## Status at release 1.5
+## Status
 
-Release 1.5 lays out both revisions again with the sticky status bit
-`CREDIT_ERR` (`STATUS` bit 3, write 1 to clear) in the RTL, which 1.4 and
-1.4.1 carried as a metal-only ECO, and with a clock tree in which each bit
-slice's gate copies hang on a branch of their own. `doc/release_1_5.rst`
-gives the changes, the figures beside 1.3 and 1.4.1, and the release run;
-the earlier releases' notes hold the history.
+Main holds release 1.5 with one RTL change: the register port performs no
+access while `rst_reg_n` holds its `clk` side in reset (review finding
+I30). Until then the last access was performed again on every edge until
+the low request had crossed, so a counter write lost counts and a `STATUS`
+clear could wipe a `CREDIT_ERR` set during the reset. Each domain's
+test-mode reset select is now a kept cell, so that the port reset's new
+loads add no path from the pin. Both revisions were laid out again from the
+RTL and signed off. `doc/release_1_5.rst` gives the release, and the
+earlier releases' notes hold the history.
 
-The figures below come from the whole sign-off runs S16 (base) and B11
-(Revision B) on commit `eb26c92`, with their own checks
-(`runs/s16_b11_signoff_1_5.rst`); the release run R14 on commit `869125b`
-built the same layouts, equal to them file for file, and gave the same
-figures.
+The figures below come from the whole sign-off runs S18 (base, on the tree
+of commit `4016f0e`) and B12 (Revision B, commit `71ffa44`, its planted
+faults on `c0d154c`), with their own checks (`runs/s17_s18_b12_register_port.rst`).
 
-Closed at 1.5:
+Closed:
 
-- both revisions signed off: SIGNOFF PASS with the release bars in the
-  release run R14 on commit `869125b`, from a clean clone with an empty
-  `build/`, with every own check passing (`runs/r14_release_1_5.rst`, sums
-  in `runs/release_1_5.sha256`);
-- the RTL holds `CREDIT_ERR` (frozen at `98efcd3`); bench, coverage
-  (100% lines and branches) and mutants (29 of 30) pass, and the flag's
-  three planted faults fail the bench (run V1);
-- insertion of `clk` at SS 315.5 ps (base) and 297.3 ps (Revision B),
-  against 348.3 and 337.5 ps in 1.3 and the limit of 320 ps (review
-  finding I21, runs C4 and C5);
+- both revisions signed off: SIGNOFF PASS in S18 and B12, every own check
+  passing, with the locked limits;
+- the RTL mend: the bench's `rst_reg_n` run holds three new cases (a
+  clearing write then a credit error, acknowledged counter writes with
+  traffic on every edge, and writes cut off 1 to 9 `clk_reg` cycles after
+  the request), which failed on the 1.5 RTL and pass now; bench 16 of 16,
+  coverage 100% lines and branches, mutants 29 of 30 and 20 of 20;
+- insertion of `clk` at SS 300.8 ps (base) and 305.9 ps (Revision B),
+  under the limit of 320 ps;
 - port skew, the worst of every corner and mode that sign-off reports,
-  13.1 ps (base) and 13.6 ps (Revision B), limit 15 ps, against
-  35.6 and 31.7 ps in 1.3 (P21);
-- every slice's gate copies on one clock net in both layouts (own check
-  `slices`, with its planted fault caught);
-- the skid buffer's capture registers +0.81 ps (base) and −0.41 ps
-  (Revision B) from the tree's mean at FF, inside −1.3 to +1.7 and −2.5 to
-  +2.0 ps (P22, run C5);
-- hold cells 875 (base) and 753 (Revision B), none on the merge stages;
+  12.2 ps (base) and 12.3 ps (Revision B), limit 15 ps;
+- clock slew at TT 29.2 ps (base) and 31.7 ps (Revision B), limit 60 ps
+  (50.7 ps in Revision B at 1.5);
+- the skid buffer's capture registers +0.20 ps (base) and +0.81 ps
+  (Revision B) from the tree's mean at FF, inside −1.3 to +1.7 and −2.5
+  to +2.0 ps;
+- hold cells 756 (base) and 751 (Revision B), none on the merge stages;
   6 ps of hold left at every endpoint;
 - all 871 spare cells free, every logic cell within 25 um of a spare of
   each kind;
-- the ECO change lists written again from the 1.5 layouts, each naming the
-  sums of its layout; parasitics in one procedure; the `credit_err` ECO
-  build out of the make targets;
-- releases 1.4 and 1.4.1 rebuilt at their commits equal to their sums
-  (runs R13 and R12).
+- the ECO change lists written again from both layouts (both empty), and
+  the hand-off views made again;
+- planted faults 20 of 20 (base, S18) and 18 of 18 (Revision B, B12).
 
-Open at 1.5:
+Open:
 
-- port skew keeps 1.9 and 1.4 ps of its 15 ps target, and the steps that
-  brought it there (late narrow-bus gates driving their registers as
-  `ICGx2`, port registers re-hung, capture and record copies as `ICGx2`)
-  pick their cells by the placement's estimate of arrival, which the
-  routed layout does not always follow: in Revision B the register
-  `u_merge.mg_mask[0]` ends 12.8 ps early at FF (runs C5 and B11);
-- clock slew at TT rose to 50.7 ps in Revision B (27.1 in 1.3) and 35.5 ps
-  in the base, at registers driven straight from an `ICGx2` gate, under
-  the 60 ps limit;
+- port skew keeps 2.8 and 2.7 ps of its 15 ps target, and the steps that
+  brought it there pick their cells by the placement's estimate of arrival,
+  which the routed layout does not always follow;
+- setup at SS fell from +75.6 to +40.2 ps in the base (Revision B +72.3):
+  the worst path is still a 32-bit counter increment in `cfl_regs`, whose
+  registers now take the synchronous reset from one net;
 - one mutant survives (`cfl_dirty_list.sv` line 105, the list's
-  `head_next` while it holds one entry or none), and the bench that would
-  take a better test is locked;
+  `head_next` while it holds one entry or none); the bench is no longer
+  locked, and its test is left to a change of its own;
+- no release has been cut from this state: the release run, its sums and
+  a rebuild script entry are not made;
 - the spare-cell ECO stage stays in the flow library with its checks and
-  tests, but has not been run on a 1.5 layout (review finding I29);
-- the trace scripts of runs C4 and C5 (`scripts/slice_nets.tcl`,
+  tests, but has not run on a layout after 1.4.1 (review finding I29);
+- the trace scripts (`scripts/slice_nets.tcl`,
   `scripts/capture_paths.tcl`) read the flow's own SPEF, not the sign-off
   command's parasitics of each corner;
 - the 6 ps hold allowance is not a bound on what the chip's flat timing
-  loses, and the islands number 67 against about 40 in the plan, as in
-  1.3; timing, power and IR figures that touch the SRAM macros rest on
-  their typical-only views, as in every release.
+  loses, and the islands number 67 against about 40 in the plan; timing,
+  power and IR figures that touch the SRAM macros rest on their
+  typical-only views.
 
-`doc/release_1_5.rst` lists these with the rest.
+Scripts and patches that the current layouts no longer use stay in the
+tree, outside the build and CI: the `credit_err` metal-only ECO of releases
+1.4 and 1.4.1 and its planted faults `tests/faults/p13_*` run at commit
+`4885f15` (release 1.4.1, `scripts/rebuild_release.sh 1.4.1`), and
+`eco/credit_err.patch` is the RTL change that commit `98efcd3` applied.
 
 `make -n` is no dry run for a target whose recipe calls `$(MAKE)`
 (`signoff`, `signoff-all`, `release`, `own-checks`, `ci`, Revision B's
@@ -91,38 +91,38 @@ a call builds and signs off for real and overwrites the reports.
 
 ## Targets
 
-From runs S16 and B11 with their own checks, unless a row names another run.
+From runs S18 and B12 with their own checks, unless a row names another run.
 
-| target | specification | base (S16) | Revision B (B11) |
+| target | specification | base (S18) | Revision B (B12) |
 |---|---|---|---|
-| main clock, setup (`func`) | 969.7 ps, 30 ps uncertainty, 5% OCV | +75.6 ps at SS, +210.3 at TT, +262.0 at FF | +58.0 ps at SS, +194.1 at TT, +248.2 at FF |
-| hold, both modes | 8 ps uncertainty, SS and FF | +7.7 ps worst (FF), +24.4 at SS | +8.1 ps worst (FF), +26.4 at SS |
-| hold left for the chip (own check) | 6 ps at every endpoint, SS and FF, both modes | met, 0 of 19,735 endpoints under 6 ps | met, 0 of 19,735 |
-| hold cells (`make hold-buffers`) | at most 1,500, flow and ECO stage | 875 (the ECO stage adds none) | 753 |
+| main clock, setup (`func`) | 969.7 ps, 30 ps uncertainty, 5% OCV | +40.2 ps at SS, +172.3 at TT, +222.0 at FF | +72.3 ps at SS, +192.9 at TT, +240.9 at FF |
+| hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +25.8 at SS | +7.3 ps worst (FF, `shift`), +24.2 at SS |
+| hold left for the chip (own check) | 6 ps at every endpoint, SS and FF, both modes | met, 0 of 19,736 endpoints under 6 ps | met, 0 of 19,736 |
+| hold cells (`make hold-buffers`) | at most 1,500, flow and ECO stage | 756 (the ECO stage adds none) | 751 |
 | hold cells on the merge stages | at most 200 | 0 (11 in 1.3) | 0 (1 in 1.3) |
-| insertion delay of `clk` (own check) | every sink at SS: 350 ps (specification), 320 ps (release 1.5) | 315.5 ps (348.3 in 1.3) | 297.3 ps (337.5 in 1.3) |
-| port skew (goal `port_skew_ns`, sign-off `clocks`) | 15 ps (release 1.5), the worst of every corner and mode | 13.1 ps, `shift` at SS, `u_regs.limit[3]` (35.6 in 1.3) | 13.6 ps, `func` and `shift` at SS, `u_emit.rec_data[451]` (31.7 in 1.3) |
+| insertion delay of `clk` (own check) | every sink at SS: 350 ps (specification), 320 ps (release 1.5) | 300.8 ps (315.5 at 1.5) | 305.9 ps (297.3 at 1.5) |
+| port skew (goal `port_skew_ns`, sign-off `clocks`) | 15 ps (release 1.5), the worst of every corner and mode | 12.2 ps, `func` and `shift` at SS, `u_input.g_entry[0].data[22]` (13.1 at 1.5) | 12.3 ps, `func` and `shift` at SS, `u_input.g_entry[0].data[126]` (13.6 at 1.5) |
 | gate copies of a slice (own check `slices`) | every copy of a slice on one clock net | 32 slices, 208 copies, each on one net | the same |
-| skid buffer's capture registers against the tree's mean at FF (`scripts/capture_paths.tcl`) | −1.3 to +1.7 ps; Revision B −2.5 to +2.0 ps | +0.81 ps | −0.41 ps |
-| slot-macro clock lead (plan, own check) | 50 to 150 ps | 77.1 to 128.3 ps | 67.7 to 111.7 ps |
-| clock slew at the registers | 60 ps | 35.5 ps at TT | 50.7 ps at TT |
+| skid buffer's capture registers against the tree's mean at FF (`scripts/capture_paths.tcl`) | −1.3 to +1.7 ps; Revision B −2.5 to +2.0 ps | +0.20 ps | +0.81 ps |
+| slot-macro clock lead (plan, own check) | 50 to 150 ps | 69.8 to 120.8 ps | 75.9 to 117.7 ps |
+| clock slew at the registers | 60 ps | 29.2 ps at TT | 31.7 ps at TT |
 | register-port clock | 5 ns, 150 ps uncertainty, asynchronous | met; crossings pass | met; crossings pass |
-| modes | `func` and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +839.2 ps | the same; shift setup +817.3 ps |
+| modes | `func` and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +775.4 ps | the same; shift setup +765.0 ps |
 | port budgets | 390 / 440 / 485 ps, 2.0 ns on `reg_*` | sdc and slack pass | sdc and slack pass |
-| SLVT share (own check) | 28% of cells or less | 1.39% of 29,514 cells | 1.22% of 29,829 cells |
+| SLVT share (own check) | 28% of cells or less | 1.84% of 28,749 cells | 0.67% of 29,444 cells |
 | outline (goal `die_area_um2`) | about 1.3:1, long side vertical; Revision B a strip off the north edge | die 227.016 x 292.68 um (66,443 um2) | die 227.016 x 268.38 um (60,927 um2) |
-| utilization (own check) | 44%; Revision B 48% | 43.52% | 47.44% |
+| utilization (own check) | 44%; Revision B 48% | 43.42% | 47.42% |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; routing, DRC and LVS pass | the same |
-| static IR drop | 3% per rail or less | 2.76% (19.3 mV) | 2.77% (19.4 mV) |
-| spare cells (own check) | the 1.3 islands, every spare free, every logic cell within 25 um of a spare of each kind | 871 spares in 67 islands, all free; farthest logic cell 24.33 um | the same; 23.95 um |
+| static IR drop | 3% per rail or less | 2.77% (19.4 mV) | 2.75% (19.3 mV) |
+| spare cells (own check) | the 1.3 islands, every spare free, every logic cell within 25 um of a spare of each kind | 871 spares in 67 islands, all free; farthest logic cell 24.30 um | the same; 23.79 um |
 | full scan (own check) | eight chains, clock gating | 1,041 or 1,042 flops a chain, `CREDIT_ERR` among them; shift simulation and chain order pass | the base's chains; the same |
 | throughput | 0.75 update per cycle or more | 0.796 update, 0.796 record per cycle | the same bench |
 | record rate with the list standing (plan) | 0.70 record per cycle or more | 0.734 (backlog run) | the same bench |
 | emit latency | 10 cycles or less | 9 cycles worst | the same bench |
 | coverage and mutants | 90% lines and branches; 85% / 70% of mutants | 100% / 100%; 96.7% (29 of 30) / 100% | the same |
 | equivalence | the RTL | `equiv` and `rtl` pass | the same |
-| planted faults (sign-off `faults`) | each review finding that a change can bring back | 20 of 20 (R14; 18 of 20 in S16, the two misses of their set-up mended) | 18 of 18 (B11) |
-| power at the workload | (estimate) | 139.1 mW at TT | 138.7 mW at TT |
+| planted faults (sign-off `faults`) | each review finding that a change can bring back | 20 of 20 (19 of 20 in S17, the miss of its set-up mended) | 18 of 18 |
+| power at the workload | (estimate) | 138.8 mW at TT | 138.7 mW at TT |
 | hand-off views (own check, sign-off `rebuilt`) | LEF, Liberty, netlist, SPEF, SDC, GDS, spare map | view check and rebuilt pass | the same |
 
 The statement of work estimated about 48,000 placed cells. At full size the
@@ -152,14 +152,13 @@ which also gives their versions and which tool runs each step.
 | `make eco-changes` | a revision's timing ECO change list, from the sign-off command's timing of its final-stage layout |
 | `make bench` | the testbench runs on the RTL |
 | `make picture STAGE=7_eco` | the layout picture in `build/tern_cfl/reports/` |
-| `scripts/rebuild_release.sh 1.1` to `1.4.1` | an earlier release's layouts, built at its release commit in a worktree under `build/` and compared with the sums of its release run |
+| `scripts/rebuild_release.sh 1.1` to `1.5` | an earlier release's layouts, built at its release commit in a worktree under `build/` and compared with the sums of its release run |
 
 `make ci` printed `ci: 7 passed, 0 failed` from a clean clone with an
-empty HOME (`.ci/run`) on commit `869125b`, in 7 minutes beside the release
-run, and again on `388b6a3` in 7 minutes beside the rebuild of release 1.5
-(run R15, 10 of 10 files equal to R14's sums). A layout takes 3 to 5 minutes from the RTL to the ECO stage at
-8 threads, and a whole sign-off 30 to 65 minutes, most of it in the planted
-faults (runs S16 and B11).
+empty HOME (`.ci/run`) on commit `4016f0e`, in 5 minutes beside run S18.
+A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8 threads,
+and a whole sign-off 12 to 30 minutes, most of it in the planted faults
+(runs S17, S18 and B12).
 The flow gives the same files every time at 8 threads (`THREADS`). A stage
 is redone when the content of its inputs changes. `build/` holds everything
 that is built and is never committed.
