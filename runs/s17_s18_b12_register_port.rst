@@ -202,4 +202,25 @@ stuck at 1). ``runs/signoff.csv`` was written by S17 and B12
 (``--record``). The layout pictures are ``doc/layout.png`` (base) and
 ``runs/b12_revb.png``.
 
-Not run: a release run and a rebuild of this state at its commit.
+Weaknesses of the bench's new cases, found while writing them and not
+mended here:
+
+* In the clearing case, offsets of 7 and 8 ``clk`` edges could not expose
+  the 1.5 RTL, because the bench's host changes ``reg_addr`` about 7 ns
+  after ``reg_req`` falls, so a repeated access was no longer a ``STATUS``
+  clear. Offsets 3 to 6 did fail on it; 7 and 8 check the mended RTL only.
+* The register server's model of ``CREDIT_ERR`` takes the access edge of an
+  aligned access as its sampling edge + 7, which is one ``clk_reg`` cycle
+  early for a request sampled at ``F`` after ``rst_reg_n``. No run makes an
+  aligned ``STATUS`` access there.
+* A cut-off write of any register marks the bench's ``CONTROL`` and
+  ``CREDIT_LIMIT`` shadows unsure, and a cut-off ``STATUS`` write with bit 2
+  set would break its ``RESET_SEEN`` check. No run makes one.
+
+After the runs, both revisions were built again with ``make THREADS=8 gds
+views`` from a clean clone of commit ``b570ea7`` with an empty ``build/``:
+the ECO stage's DEF, SPEF, netlist, GDS and database of each revision were
+equal, byte for byte, to those that S18 and B12 signed off, and so were the
+seven hand-off views of each revision to the committed ones.
+
+Not run: a release run of this state.

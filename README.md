@@ -53,7 +53,9 @@ Closed:
   each kind;
 - the ECO change lists written again from both layouts (both empty), and
   the hand-off views made again;
-- planted faults 20 of 20 (base, S18) and 18 of 18 (Revision B, B12).
+- planted faults 20 of 20 (base, S18) and 18 of 18 (Revision B, B12);
+- both layouts built again from a clean clone of `b570ea7`, equal byte for
+  byte to the signed-off ones, hand-off views included.
 
 Open:
 
@@ -66,6 +68,10 @@ Open:
 - one mutant survives (`cfl_dirty_list.sv` line 105, the list's
   `head_next` while it holds one entry or none); the bench is no longer
   locked, and its test is left to a change of its own;
+- three weaknesses of the bench's new `rst_reg_n` cases, listed in the
+  run record (offsets that cannot expose the 1.5 RTL, an access-edge
+  model one `clk_reg` cycle early after `rst_reg_n`, shadows marked unsure
+  by any cut-off write);
 - no release has been cut from this state: the release run, its sums and
   a rebuild script entry are not made;
 - the spare-cell ECO stage stays in the flow library with its checks and
