@@ -17,12 +17,9 @@ Revision B's layout is `runs/b12_revb.png`.
 
 Main holds release 1.5 with one RTL change: the register port performs no
 access while `rst_reg_n` holds its `clk` side in reset (review finding
-I30). Until then the last access was performed again on every edge until
-the low request had crossed, so a counter write lost counts and a `STATUS`
-clear could wipe a `CREDIT_ERR` set during the reset. Each domain's
-test-mode reset select is now a kept cell, so that the port reset's new
-loads add no path from the pin. Both revisions were laid out again from the
-RTL and signed off. `doc/release_1_5.rst` gives the release, and the
+I30), and each domain's test-mode reset select is a kept cell, so that the
+port reset's loads have no path from the pin in functional mode. Both
+revisions were laid out again from the RTL and signed off. `doc/release_1_5.rst` gives the release, and the
 earlier releases' notes hold the history.
 
 The figures below come from the whole sign-off runs S18 (base, on the tree
