@@ -1,0 +1,54 @@
+import json
+import os
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+
+# an outer make must not pass its settings on
+ENVIRONMENT = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+
+RANGE_CHECK = "    assign out_of_range = head_index >= 10'(SLOTS);\n"
+ERROR_COUNT = "    assign index_error = pending & (entry_index[write_slot] >= 10'(SLOTS));\n"
+
+
+def index_range(tmp_path, *settings):
+    result = subprocess.run(
+        ["make", "--no-print-directory", "check-index-range", f"BUILD_DIR={tmp_path / 'build'}",
+         f"OWN_DIR={tmp_path / 'checks'}", *settings],
+        cwd=ROOT, env=ENVIRONMENT, capture_output=True, text=True, timeout=300)
+    line = (tmp_path / "checks" / "index_range.result").read_text()
+    return result.returncode, line
+
+
+def test_rtl_at_768_slots_passes(tmp_path):
+    status, line = index_range(tmp_path)
+    assert status == 0, line
+    assert "PASS" in line
+    assert "SLOTS 768" in line
+    assert "moved nothing" in line
+
+
+@pytest.mark.parametrize("old, new, named", [
+    (ERROR_COUNT, ERROR_COUNT.replace("pending &", "pending |"), "INDEX_ERRORS reads"),
+    (ERROR_COUNT, ERROR_COUNT.replace(">=", ">"), "INDEX_ERRORS reads"),
+    (RANGE_CHECK, RANGE_CHECK.replace(">=", ">"), "does not drain"),
+], ids=["error_on_idle_port", "error_from_769", "range_from_769"])
+def test_index_fault_fails(tmp_path, old, new, named):
+    copy = tmp_path / "rtl"
+    shutil.copytree(ROOT / "rtl", copy)
+    source = copy / "cfl_update_in.sv"
+    text = source.read_text()
+    assert text.count(old) == 1
+    source.write_text(text.replace(old, new))
+    files = json.loads((ROOT / "design.json").read_text())["files"]
+    listing = tmp_path / "rtl.f"
+    listing.write_text("".join(f"{copy / Path(name).name}\n" for name in files))
+
+    status, line = index_range(tmp_path, f"INDEX_RANGE_LIST={listing}")
+    assert status != 0
+    assert "FAIL" in line
+    assert named in line
