@@ -42,4 +42,11 @@ check-reset-rtl: $(SIM_CELLS) $(RESET_RTL_LIST)
 	$(call own_check,reset_rtl,rtl,\
 	  $(POPPY_CELLS) $(MACRO_MODELS) -f $(RESET_RTL_LIST) tests/reset_x_tb.sv --top reset_x_tb +label=rtl)
 
-.PHONY: check-scan-shift check-reset-netlist check-reset-rtl
+# indices at and above SLOTS, RTL at 768 slots
+INDEX_RANGE_LIST ?= $(BUILD_DIR)/rtl.f
+
+check-index-range: $(SIM_CELLS) $(INDEX_RANGE_LIST)
+	$(call own_check,index_range,rtl,\
+	  $(POPPY_CELLS) $(MACRO_MODELS) -f $(INDEX_RANGE_LIST) tests/index_range_tb.sv --top index_range_tb)
+
+.PHONY: check-scan-shift check-reset-netlist check-reset-rtl check-index-range
