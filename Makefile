@@ -291,7 +291,7 @@ OWN_DIR = $(BUILD_DIR)/own_checks
 OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_NETLIST ?= $(BUILD_DIR)/$(OWN_STAGE).v
 OWN_REPORT = $(BUILD_DIR)/reports/own_checks.txt
-OWN_CHECKS = scan_shift reset_netlist reset_rtl cells clock slices floorplan views spares chains hold_margin
+OWN_CHECKS = scan_shift reset_netlist reset_rtl index_range cells clock slices floorplan views spares chains hold_margin
 
 need = { test -f $(1) || { echo "summary: missing $(1)"; exit 1; }; }
 

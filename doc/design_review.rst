@@ -59,6 +59,8 @@ and is updated as the tests land.
        P2. Planted fault ``tests/faults/r3_three_banks.patch`` (768 slots)
        fails run ``test=workload`` on the slots above 767 that the testbench
        still writes, not on the update rate.
+       Own check ``index_range`` runs the RTL at ``SLOTS`` = 768: updates at
+       and above 768 are counted in ``INDEX_ERRORS`` and send no record.
    * - R4
      - Uniform input gives r = 1 − r/4 = 0.80, not the 0.83 first planned.
        At that load the emit, blocked behind the head's bank, sends 0.565

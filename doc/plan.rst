@@ -47,14 +47,22 @@ instance                          macro                   count  use
 
 ``SLOTS`` is 1,024. Slot ``i`` lies in bank ``i[9:8]`` at row ``i[7:0]``, so a
 smaller ``SLOTS`` removes whole banks. At 1,024 every index is in range, so
-synthesis removes the index-error path, and the testbench, which keeps the
-parameter at 1,024, cannot exercise it. The slot macros read registered data
-the cycle after ``ce_in``, with 218 ps clock-to-output and 50 ps setup and
-hold. Both macros have a typical view only, so sign-off derates them by 10%,
-and every timing figure that involves them is an estimate. The project keeps
-simulation models of both macros, since the kit's model of
-``fakeregfile_128x64`` has other ports and its ``fakeram7_256x256`` model ORs
-writes.
+synthesis removes the index-error path, and the testbench keeps the parameter
+at 1,024. The own check ``index_range`` runs the RTL at ``SLOTS`` = 768 in the
+simulator. It drives random values on the update port while ``upd_valid`` is low, and a
+random stream with gaps, withheld credit and both enables off for a time, in
+which a quarter of the indices are at or above 768 (767, 768 and 1023
+included). Every record is checked against the merged slot image and the list
+order, and at each idle point the counters and ``LIST_DEPTH`` are checked
+against the transfers and records. The check also fills all 768 slots with
+``EMIT_EN`` = 0 and bounds the latency of a clean slot behind dropped updates.
+
+The slot macros read registered data the cycle after ``ce_in``, with 218 ps
+clock-to-output and 50 ps setup and hold. Both macros have a typical view only,
+so sign-off derates them by 10%, and every timing figure that involves them is
+an estimate. The project keeps simulation models of both macros, since the
+kit's model of ``fakeregfile_128x64`` has other ports and its
+``fakeram7_256x256`` model ORs writes.
 
 Slot layout
 -----------
