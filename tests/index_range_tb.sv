@@ -13,6 +13,10 @@ module index_range_tb;
   localparam int LATENCY_GOAL = 10;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int REPORTED = 10;
+  localparam int CONFLICT_UPDATES = 2400;
+  localparam int CONFLICT_RUN = 48;
+  localparam int LEAST_TRAFFIC_READS = 50;
+  localparam real SAME_STEP_NS = 0.0005;
 
   localparam logic [15:0] A_CONTROL = 16'h0000;
   localparam logic [15:0] A_CREDIT_LIMIT = 16'h0004;
@@ -94,8 +98,12 @@ module index_range_tb;
     end
   end
 
+  // rise_time[n] is the time of the edge after which cycle is n
+  real rise_time [$] = '{0.0};
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    rise_time.push_back($realtime);
   end
 
   // problems
@@ -139,6 +147,8 @@ module index_range_tb;
 
   int unsigned transfers = 0;
   int unsigned out_of_range = 0;
+  int unsigned transfer_edge [$];
+  int unsigned error_edge [$];
   int unsigned edge_hits [3] = '{0, 0, 0};
   int unsigned records = 0;
   int unsigned last_dirtying = 0;
@@ -168,12 +178,14 @@ module index_range_tb;
     int index;
 
     transfers++;
+    transfer_edge.push_back(cycle + 1);
     index = int'(update.index);
     edge_hits[0] += (index == SLOTS - 1);
     edge_hits[1] += (index == SLOTS);
     edge_hits[2] += (index == 1023);
     if (index >= SLOTS) begin
       out_of_range++;
+      error_edge.push_back(cycle + 1);
       return;
     end
 
@@ -293,7 +305,10 @@ module index_range_tb;
   end
 
   // register port, four-phase
-  task automatic access(logic write, logic [15:0] addr, logic [31:0] value, output logic [31:0] data);
+  // pass_time is the time of R + 1, the clk_reg edge after the one that
+  // first samples reg_req high
+  task automatic access(logic write, logic [15:0] addr, logic [31:0] value, output logic [31:0] data,
+                        output real pass_time);
     int waited;
 
     data = 'x;
@@ -302,6 +317,9 @@ module index_range_tb;
     reg_addr = addr;
     reg_wdata = value;
     reg_req = 1'b1;
+    @(posedge clk_reg);
+    @(posedge clk_reg);
+    pass_time = $realtime;
     waited = 0;
     do begin
       @(negedge clk_reg);
@@ -326,11 +344,85 @@ module index_range_tb;
 
   task automatic write_register(logic [15:0] addr, logic [31:0] value);
     logic [31:0] ignored;
-    access(1'b1, addr, value, ignored);
+    real         pass_time;
+    access(1'b1, addr, value, ignored, pass_time);
   endtask
 
   task automatic read_register(logic [15:0] addr, output logic [31:0] value);
-    access(1'b0, addr, '0, value);
+    real pass_time;
+    access(1'b0, addr, '0, value, pass_time);
+  endtask
+
+  // counters during traffic
+  int  exact_reads = 0;
+  int  clk_edge_reads = 0;
+  int  close_reads = 0;
+  real nearest_ns = 1.0e9;
+
+  function automatic int unsigned through(int unsigned edges [$], int unsigned last);
+    int unsigned later = 0;
+    for (int i = edges.size() - 1; i >= 0 && edges[i] > last; i--) begin
+      later++;
+    end
+    return edges.size() - later;
+  endfunction
+
+  // The synchronizer takes a request on the first two clk edges after R + 1
+  // and the access edge is the third. A counter counts an update on the edge
+  // after its transfer, so the read includes the transfers up to the first
+  // of those edges. RTL flops have no setup or hold window, so only an R + 1
+  // on the time step of a clk edge leaves the access edge open, and such a
+  // read may match either the synchronizer taking it there or one edge later.
+  task automatic traffic_read(logic [15:0] addr);
+    logic [31:0] value;
+    real         pass_time;
+    int unsigned first;
+    int unsigned expected;
+    int unsigned later;
+    int unsigned earlier;
+    string       name;
+    string       counted;
+
+    access(1'b0, addr, '0, value, pass_time);
+
+    // first clk edge at or after R + 1
+    first = rise_time.size() - 1;
+    while (rise_time[first - 1] > pass_time - SAME_STEP_NS) begin
+      first--;
+    end
+
+    if (addr == A_INDEX_ERRORS) begin
+      name = "INDEX_ERRORS";
+      counted = $sformatf("transfers at or above %0d", SLOTS);
+      expected = through(error_edge, first);
+      later = through(error_edge, first + 1);
+      earlier = through(error_edge, first - 3);
+    end else begin
+      name = "UPD_ACCEPTED";
+      counted = "transfers";
+      expected = through(transfer_edge, first);
+      later = through(transfer_edge, first + 1);
+      earlier = expected;
+    end
+
+    if (rise_time[first] < pass_time + SAME_STEP_NS) begin
+      clk_edge_reads++;
+      if (value !== expected && value !== later) begin
+        problem($sformatf("%s reads %0d with R + 1 on clk edge %0d, %0d or %0d %s before",
+                          name, value, first, expected, later, counted));
+      end
+      return;
+    end
+
+    if (rise_time[first] - pass_time < nearest_ns) begin
+      nearest_ns = rise_time[first] - pass_time;
+    end
+    if (value !== expected) begin
+      problem($sformatf("%s reads %0d at access edge %0d, %0d %s through edge %0d",
+                        name, value, first + 2, expected, counted, first));
+    end
+    exact_reads++;
+    close_reads += (earlier != expected);
   endtask
 
   // counters against the model at idle
@@ -438,6 +530,27 @@ module index_range_tb;
     end
   endtask
 
+  // Groups of two updates to one bank and one at or above SLOTS keep the
+  // head waiting on the bank's writes with the dropped update behind it.
+  task automatic conflict_stream(int count);
+    update_t update;
+    int      bank;
+
+    gap_percent = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i % CONFLICT_RUN == 0) begin
+        bank = rnd(SLOTS / 256);
+      end
+      update = random_update();
+      if (i % 3 == 2) begin
+        update.index = 10'(SLOTS + rnd(1024 - SLOTS));
+      end else begin
+        update.index = 10'(bank * 256 + rnd(256));
+      end
+      queued.push_back(update);
+    end
+  endtask
+
   task automatic send(int index);
     queued.push_back('{10'(index), 16'($urandom), noise()});
   endtask
@@ -476,9 +589,12 @@ module index_range_tb;
     write_register(A_CONTROL, 32'h3);
     idle_port("idle after reset");
 
-    // random stream with gaps
+    // random stream with gaps, counters read throughout
     stream(STREAM_CHUNK, 30);
-    wait (queued.size() < 50);
+    while (queued.size() >= 50) begin
+      traffic_read(A_UPD_ACCEPTED);
+      traffic_read(A_INDEX_ERRORS);
+    end
 
     // saturated, with credit held back
     stream(STREAM_CHUNK, 0);
@@ -496,6 +612,15 @@ module index_range_tb;
     write_register(A_CONTROL, 32'h3);
     drain("stream");
     audit("after the stream", 0);
+
+    // saturated bank conflicts, counters read throughout
+    conflict_stream(CONFLICT_UPDATES);
+    while (queued.size() > 0 || upd_valid) begin
+      traffic_read(A_UPD_ACCEPTED);
+      traffic_read(A_INDEX_ERRORS);
+    end
+    drain("conflicts");
+    audit("after the conflicts", 0);
 
     // every slot dirty with the emit off, among dropped updates
     write_register(A_CONTROL, 32'h1);
@@ -555,14 +680,22 @@ module index_range_tb;
     if (quiet_high == 0 || quiet_high == quiet_cycles) begin
       problem("the idle port values lack indices on one side of SLOTS");
     end
+    if (exact_reads < LEAST_TRAFFIC_READS) begin
+      problem($sformatf("only %0d counter reads in traffic with R + 1 clear of a clk edge", exact_reads));
+    end else begin
+      $display("index range: R + 1 at least %0.3f ns before a clk edge", nearest_ns);
+    end
+    if (close_reads == 0) begin
+      problem($sformatf("no INDEX_ERRORS read in traffic within three edges of an update at or above %0d", SLOTS));
+    end
 
     if (problems != 0) begin
       $error("index range: %0d problems", problems);
       $display("summary: FAIL, %0d problems, first: %s", problems, first_problem);
     end else begin
-      $display("summary: SLOTS %0d, %0d updates (%0d at or above %0d, %0d at 767, %0d at 768, %0d at 1023), %0d records matched the merged images in dirtying order, counters matched at %0d idle reads, %0d idle cycles of random port values (%0d at or above %0d) moved nothing, %0d stalled cycles, backlog of %0d slots, latency %0d behind dropped updates, %0d cycles",
+      $display("summary: SLOTS %0d, %0d updates (%0d at or above %0d, %0d at 767, %0d at 768, %0d at 1023), %0d records matched the merged images in dirtying order, counters matched at %0d idle reads and exactly at %0d reads in traffic (%0d with R + 1 on a clk edge), %0d idle cycles of random port values (%0d at or above %0d) moved nothing, %0d stalled cycles, backlog of %0d slots, latency %0d behind dropped updates, %0d cycles",
                SLOTS, transfers, out_of_range, SLOTS, edge_hits[0], edge_hits[1], edge_hits[2], records,
-               audits, quiet_cycles, quiet_high, SLOTS, stalled_cycles, SLOTS, latency_worst, cycle);
+               audits, exact_reads, clk_edge_reads, quiet_cycles, quiet_high, SLOTS, stalled_cycles, SLOTS, latency_worst, cycle);
     end
     $finish;
   end

@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -30,13 +31,16 @@ def test_rtl_at_768_slots_passes(tmp_path):
     assert "PASS" in line
     assert "SLOTS 768" in line
     assert "moved nothing" in line
+    assert re.search(r"exactly at \d+ reads in traffic \(0 with R \+ 1 on a clk edge\)", line)
 
 
 @pytest.mark.parametrize("old, new, named", [
     (ERROR_COUNT, ERROR_COUNT.replace("pending &", "pending |"), "INDEX_ERRORS reads"),
     (ERROR_COUNT, ERROR_COUNT.replace(">=", ">"), "INDEX_ERRORS reads"),
     (RANGE_CHECK, RANGE_CHECK.replace(">=", ">"), "does not drain"),
-], ids=["error_on_idle_port", "error_from_769", "range_from_769"])
+    # late only while the dropped update waits behind an update to a busy bank
+    (ERROR_COUNT, "    assign index_error = dequeue & out_of_range;\n", r"INDEX_ERRORS reads \d+ at access edge"),
+], ids=["error_on_idle_port", "error_from_769", "range_from_769", "error_at_dequeue"])
 def test_index_fault_fails(tmp_path, old, new, named):
     copy = tmp_path / "rtl"
     shutil.copytree(ROOT / "rtl", copy)
@@ -51,4 +55,4 @@ def test_index_fault_fails(tmp_path, old, new, named):
     status, line = index_range(tmp_path, f"INDEX_RANGE_LIST={listing}")
     assert status != 0
     assert "FAIL" in line
-    assert named in line
+    assert re.search(named, line)
