@@ -54,7 +54,9 @@ random stream with gaps, withheld credit and both enables off for a time, in
 which a quarter of the indices are at or above 768 (767, 768 and 1023
 included). Every record is checked against the merged slot image and the list
 order, and at each idle point the counters and ``LIST_DEPTH`` are checked
-against the transfers and records. The check also fills all 768 slots with
+against the transfers and records, while ``UPD_ACCEPTED`` and ``INDEX_ERRORS``
+are also read during traffic, bank conflicts included, and checked exactly at
+each read's access edge. The check also fills all 768 slots with
 ``EMIT_EN`` = 0 and bounds the latency of a clean slot behind dropped updates.
 
 The slot macros read registered data the cycle after ``ce_in``, with 218 ps
