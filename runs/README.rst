@@ -28,7 +28,8 @@ the slice nets of the 1.3 tree and C5 the trials of the 1.5 tree, R12 and
 R13 the rebuilds of releases 1.4.1 and 1.4 at their commits, S16, B10 and
 B11 the sign-off of the 1.5 layouts, R14 the release 1.5 run, and R15
 its rebuild at its commit. S17, S18 and B12 are the sign-off of both
-layouts after the register-port mend.
+layouts after the register-port mend, and S19 and B13 the sign-off of the
+same layouts, built again, with the own check ``index_range``.
 
 .. list-table::
    :header-rows: 1
@@ -726,3 +727,21 @@ layouts after the register-port mend.
      - 0
      - 5,239 (cells)
      - s17_s18_b12_register_port.rst
+   * - S19
+     - S18's layout built again from the RTL, whole sign-off with the own check ``index_range``, PASS (30 checks), own checks all pass
+     - +40.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,239 (cells)
+     - s19_b13_index_range.rst
+   * - B13
+     - B12's layout built again from the RTL, whole sign-off with the own check ``index_range``, PASS (31 checks), own checks all pass
+     - +72.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,279 (cells)
+     - s19_b13_index_range.rst
