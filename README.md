@@ -20,16 +20,27 @@ access while `rst_reg_n` holds its `clk` side in reset (review finding
 I30), and each domain's test-mode reset select is a kept cell, so that the
 port reset's loads have no path from the pin in functional mode. Both
 revisions were laid out again from the RTL and signed off. `doc/release_1_5.rst` gives the release, and the
-earlier releases' notes hold the history.
+earlier releases' notes hold the history. The own check `index_range` runs
+the RTL at `SLOTS` = 768, at which the index-error path exists, since the
+testbench keeps 1,024.
 
-The figures below come from the whole sign-off runs S18 (base, on the tree
-of commit `4016f0e`) and B12 (Revision B, commit `71ffa44`, its planted
-faults on `c0d154c`), with their own checks (`runs/s17_s18_b12_register_port.rst`).
+The figures below come from the whole sign-off runs S19 (base) and B13
+(Revision B), started on commit `e0e38d0`, with their own checks on the
+testbench of `c9bf47f` (`runs/s19_b13_index_range.rst`). Their layouts were
+built again from the RTL of S18 and B12. The sign-off figures, the own
+checks, the hold-cell count and the capture registers' arrival, each
+measured again, equal those runs' (`runs/s17_s18_b12_register_port.rst`).
 
 Closed:
 
-- both revisions signed off: SIGNOFF PASS in S18 and B12, every own check
-  passing, with the locked limits;
+- both revisions signed off: SIGNOFF PASS in S19 and B13 (and S18 and
+  B12 before them), every own check passing, with the locked limits;
+- the index-error path at `SLOTS` = 768 (issue 37): the own check
+  `index_range` drives random values on the idle update port and traffic
+  with a quarter of its indices at or above 768, and checks every record,
+  the counters at idle, and `UPD_ACCEPTED` and `INDEX_ERRORS` at the access
+  edge of 86 reads during traffic. Its pytest cases fail it with four
+  edited copies of the update buffer, the issue's fault among them;
 - the RTL mend: the bench's `rst_reg_n` run holds three new cases (a
   clearing write then a credit error, acknowledged counter writes with
   traffic on every edge, and writes cut off 1 to 9 `clk_reg` cycles after
@@ -50,7 +61,7 @@ Closed:
   each kind;
 - the ECO change lists written again from both layouts (both empty), and
   the hand-off views made again;
-- planted faults 20 of 20 (base, S18) and 18 of 18 (Revision B, B12);
+- planted faults 20 of 20 (base, S19) and 18 of 18 (Revision B, B13);
 - both layouts built again from a clean clone of `b570ea7`, equal byte for
   byte to the signed-off ones, hand-off views included.
 
@@ -69,6 +80,12 @@ Open:
   run record (offsets that cannot expose the 1.5 RTL, an access-edge
   model one `clk_reg` cycle early after `rst_reg_n`, shadows marked unsure
   by any cut-off write);
+- the `index_range` check reads `UPD_CONFLATED`, `REC_SENT`,
+  `CREDIT_ERRORS` and `LIST_DEPTH` at idle only, runs one seed on the RTL
+  alone (no netlist at 768 slots, no reset during traffic, no rate
+  figure), and catches a late index-error count only where its conflict
+  phase makes a dropped update wait behind a busy bank, which depends on
+  the present pipeline (`runs/s19_b13_index_range.rst`);
 - no release has been cut from this state: the release run, its sums and
   a rebuild script entry are not made;
 - the spare-cell ECO stage stays in the flow library with its checks and
@@ -94,9 +111,10 @@ a call builds and signs off for real and overwrites the reports.
 
 ## Targets
 
-From runs S18 and B12 with their own checks, unless a row names another run.
+From runs S19 and B13 with their own checks, unless a row names another
+run. S18 and B12 gave the same figures.
 
-| target | specification | base (S18) | Revision B (B12) |
+| target | specification | base (S19) | Revision B (B13) |
 |---|---|---|---|
 | main clock, setup (`func`) | 969.7 ps, 30 ps uncertainty, 5% OCV | +40.2 ps at SS, +172.3 at TT, +222.0 at FF | +72.3 ps at SS, +192.9 at TT, +240.9 at FF |
 | hold, both modes | 8 ps uncertainty, SS and FF | +8.0 ps worst (FF), +25.8 at SS | +7.3 ps worst (FF, `shift`), +24.2 at SS |
@@ -149,7 +167,7 @@ which also gives their versions and which tool runs each step.
 | `make REVISION=revb BUILD_DIR=build/tern_cfl_revb signoff` | the same for Revision B, from the base revision's scan netlist |
 | `make signoff-all` | both sign-offs, one after the other |
 | `make release` | both revisions from the RTL to GDS, each signed off with the release bars and its own checks, and the sums of the layouts in `build/release.sha256` |
-| `make own-checks` | scan shift through every chain, runs from X after reset, SLVT share, clock insertion and macro lead, slices, utilization and floorplan, hand-off views, spare islands, chain order, and 6 ps of hold at every endpoint |
+| `make own-checks` | scan shift through every chain, runs from X after reset, the RTL at 768 slots with indices out of range, SLVT share, clock insertion and macro lead, slices, utilization and floorplan, hand-off views, spare islands, chain order, and 6 ps of hold at every endpoint |
 | `make handoff` | copies the abstract, the timing models, the constraints and the spare map into `handoff/tern_cfl` (or `handoff/tern_cfl_revb`) |
 | `make hold-buffers` | the hold cells of the signed-off layout, counted by the paths that they serve |
 | `make eco-changes` | a revision's timing ECO change list, from the sign-off command's timing of its final-stage layout |
@@ -158,10 +176,10 @@ which also gives their versions and which tool runs each step.
 | `scripts/rebuild_release.sh 1.1` to `1.5` | an earlier release's layouts, built at its release commit in a worktree under `build/` and compared with the sums of its release run |
 
 `make ci` printed `ci: 7 passed, 0 failed` from a clean clone with an
-empty HOME (`.ci/run`) on commit `4016f0e`, in 5 minutes beside run S18.
-A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8 threads,
-and a whole sign-off 12 to 30 minutes, most of it in the planted faults
-(runs S17, S18 and B12).
+empty HOME (`.ci/run`) on commit `62c926d`, with 263 Python tests, in 4
+minutes. A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8
+threads, and a whole sign-off 12 to 30 minutes, most of it in the planted
+faults (runs S17 to S19, B12 and B13).
 The flow gives the same files every time at 8 threads (`THREADS`). A stage
 is redone when the content of its inputs changes. `build/` holds everything
 that is built and is never committed.
