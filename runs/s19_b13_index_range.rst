@@ -30,7 +30,7 @@ and on four edited copies of ``cfl_update_in.sv``. Each copy fails:
 ======================================================  ==========================================================
 change                                                  first problem reported
 ======================================================  ==========================================================
-line 50, ``pending &`` to ``pending |`` (issue 37)      ``INDEX_ERRORS reads 451, 0 transfers at or above 768
+line 50, ``pending &`` to ``pending |``                 ``INDEX_ERRORS reads 451, 0 transfers at or above 768
                                                         (after reset)``
 line 50, ``>=`` to ``>``                                ``INDEX_ERRORS reads 7 at access edge 1806, 8 transfers
                                                         at or above 768 through edge 1804``
@@ -41,7 +41,7 @@ line 50 as ``dequeue & out_of_range``                   ``INDEX_ERRORS reads 140
 ======================================================  ==========================================================
 
 The first bench read the counters at idle only, and the fourth change
-passed it. With the issue's change in ``rtl/`` itself, ``make test`` fails
+passed it. With the first change in ``rtl/`` itself, ``make test`` fails
 on ``test_rtl_at_768_slots_passes``.
 
 Verdicts

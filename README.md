@@ -35,12 +35,13 @@ Closed:
 
 - both revisions signed off: SIGNOFF PASS in S19 and B13 (and S18 and
   B12 before them), every own check passing, with the locked limits;
-- the index-error path at `SLOTS` = 768 (issue 37): the own check
+- the index-error path at `SLOTS` = 768: the own check
   `index_range` drives random values on the idle update port and traffic
   with a quarter of its indices at or above 768, and checks every record,
   the counters at idle, and `UPD_ACCEPTED` and `INDEX_ERRORS` at the access
   edge of 86 reads during traffic. Its pytest cases fail it with four
-  edited copies of the update buffer, the issue's fault among them;
+  edited copies of the update buffer, one of them a fault that counts an
+  index error on idle edges and passed every earlier test;
 - the RTL mend: the bench's `rst_reg_n` run holds three new cases (a
   clearing write then a credit error, acknowledged counter writes with
   traffic on every edge, and writes cut off 1 to 9 `clk_reg` cycles after
