@@ -6,8 +6,8 @@ of the update buffer is removed, so no test simulated it. A fault in
 ``cfl_update_in`` that counts an index error on every edge at which the
 buffer's write entry holds an index at or above ``SLOTS``, with or without a
 transfer, passed every test at ``SLOTS`` = 768. The own check
-``index_range`` (testbench ``tests/index_range_tb.sv``, commits ``3cd8c76``
-and ``c9bf47f``) runs the RTL at 768 slots through its ports. No RTL,
+``index_range`` (testbench ``tests/index_range_tb.sv``, commits ``d909bb9``
+and ``baa3b54``) runs the RTL at 768 slots through its ports. No RTL,
 constraint or flow file changed, so the layouts are those of S18 and B12,
 built again on this machine and signed off with the new check among the own
 checks.
@@ -50,11 +50,12 @@ Verdicts
 Both layouts were built from the RTL at 8 threads (``make THREADS=8 gds
 views`` and the same for Revision B), and the ECO stage accepted the
 committed change lists, whose sums name the final layouts. S19 and B13 ran
-as ``make THREADS=8 signoff-all SIGNOFF_ARGS=--record``, started on commit
-``e0e38d0`` (from 12:45 to 13:28 on 2026-12-22). The commits after it up to
-``62c926d`` change only the index_range testbench, its pytest cases and the
+as ``make THREADS=8 signoff-all SIGNOFF_ARGS=--record``, started on the
+tree of commit ``559843f`` (from 12:45 to 13:28 on 2026-12-22). The
+commits after it up to
+``117aff9`` change only the index_range testbench, its pytest cases and the
 specification, and the own checks at the end of each run used the bench of
-``c9bf47f``.
+``baa3b54``.
 
 .. code-block:: text
 

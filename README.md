@@ -25,8 +25,9 @@ the RTL at `SLOTS` = 768, at which the index-error path exists, since the
 testbench keeps 1,024.
 
 The figures below come from the whole sign-off runs S19 (base) and B13
-(Revision B), started on commit `e0e38d0`, with their own checks on the
-testbench of `c9bf47f` (`runs/s19_b13_index_range.rst`). Their layouts were
+(Revision B), started on the tree of commit `559843f`, with their own
+checks on the testbench of `baa3b54` (`runs/s19_b13_index_range.rst`).
+Their layouts were
 built again from the RTL of S18 and B12. The sign-off figures, the own
 checks, the hold-cell count and the capture registers' arrival, each
 measured again, equal those runs' (`runs/s17_s18_b12_register_port.rst`).
@@ -177,8 +178,8 @@ which also gives their versions and which tool runs each step.
 | `scripts/rebuild_release.sh 1.1` to `1.5` | an earlier release's layouts, built at its release commit in a worktree under `build/` and compared with the sums of its release run |
 
 `make ci` printed `ci: 7 passed, 0 failed` from a clean clone with an
-empty HOME (`.ci/run`) on commit `62c926d`, with 263 Python tests, in 4
-minutes. A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8
+empty HOME (`.ci/run`) on the tree of commit `117aff9`, with 263 Python
+tests, in 4 minutes. A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8
 threads, and a whole sign-off 12 to 30 minutes, most of it in the planted
 faults (runs S17 to S19, B12 and B13).
 The flow gives the same files every time at 8 threads (`THREADS`). A stage
