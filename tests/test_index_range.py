@@ -1,7 +1,5 @@
-import json
 import os
 import re
-import shutil
 import subprocess
 from pathlib import Path
 
@@ -41,16 +39,8 @@ def test_rtl_at_768_slots_passes(tmp_path):
     # late only while the dropped update waits behind an update to a busy bank
     (ERROR_COUNT, "    assign index_error = dequeue & out_of_range;\n", r"INDEX_ERRORS reads \d+ at access edge"),
 ], ids=["error_on_idle_port", "error_from_769", "range_from_769", "error_at_dequeue"])
-def test_index_fault_fails(tmp_path, old, new, named):
-    copy = tmp_path / "rtl"
-    shutil.copytree(ROOT / "rtl", copy)
-    source = copy / "cfl_update_in.sv"
-    text = source.read_text()
-    assert text.count(old) == 1
-    source.write_text(text.replace(old, new))
-    files = json.loads((ROOT / "design.json").read_text())["files"]
-    listing = tmp_path / "rtl.f"
-    listing.write_text("".join(f"{copy / Path(name).name}\n" for name in files))
+def test_index_fault_fails(tmp_path, edited_rtl, old, new, named):
+    listing = edited_rtl("cfl_update_in.sv", old, new)
 
     status, line = index_range(tmp_path, f"INDEX_RANGE_LIST={listing}")
     assert status != 0

@@ -1,6 +1,4 @@
-import json
 import os
-import shutil
 import subprocess
 from pathlib import Path
 
@@ -26,16 +24,8 @@ def test_rtl_has_no_unknown_control_output(tmp_path):
     assert "no X on upd_ready, rec_valid, reg_ack or scan_out" in line
 
 
-def test_control_flop_without_reset_fails(tmp_path):
-    copy = tmp_path / "rtl"
-    shutil.copytree(ROOT / "rtl", copy)
-    source = copy / "cfl_update_in.sv"
-    text = source.read_text()
-    assert text.count("      count <= 2'd0;\n") == 1
-    source.write_text(text.replace("      count <= 2'd0;\n", ""))
-    files = json.loads((ROOT / "design.json").read_text())["files"]
-    listing = tmp_path / "rtl.f"
-    listing.write_text("".join(f"{copy / Path(name).name}\n" for name in files))
+def test_control_flop_without_reset_fails(tmp_path, edited_rtl):
+    listing = edited_rtl("cfl_update_in.sv", "      count <= 2'd0;\n", "")
 
     status, line = reset_rtl(tmp_path, f"RESET_RTL_LIST={listing}")
     assert status != 0
