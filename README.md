@@ -178,8 +178,8 @@ which also gives their versions and which tool runs each step.
 | `scripts/rebuild_release.sh 1.1` to `1.5` | an earlier release's layouts, built at its release commit in a worktree under `build/` and compared with the sums of its release run |
 
 `make ci` printed `ci: 7 passed, 0 failed` from a clean clone with an
-empty HOME (`.ci/run`) on the tree of commit `117aff9`, with 263 Python
-tests, in 4 minutes. A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8
+empty HOME (`.ci/run`) on commit `44ca78e` (and on the tree of `117aff9`),
+with 263 Python tests, in 4 minutes. A layout takes 3 to 5 minutes from the RTL to the ECO stage at 8
 threads, and a whole sign-off 12 to 30 minutes, most of it in the planted
 faults (runs S17 to S19, B12 and B13).
 The flow gives the same files every time at 8 threads (`THREADS`). A stage
